@@ -64,7 +64,9 @@ than 6 ``ring_clk`` cycles after ``ring_rst_n`` rises. The TAP's flops are
 cleared asynchronously by ``trst_n`` itself.
 
 Every tile's reset follows the top's internal core reset by the length of the
-reset pipeline (``RESET_PIPE_STAGES`` + 1 cycles, 3 by default).
+reset pipeline (``RESET_PIPE_STAGES`` + 1 cycles, 3 by default). ``ub_req`` and
+every ``row_valid`` are low no later than the sixth ``core_clk`` cycle after the top's
+internal reset asserts, and stay low until a command starts after the reset.
 
 Top ports
 ---------
@@ -332,7 +334,7 @@ Bank data for a request in cycle t is on ``ub_rdata`` in cycle t+2. Vector v
 + j, with ``row_valid`` high. So element j of a vector reaches tile row j
 exactly j cycles after element 0, and global row r = 32k + j exactly r
 cycles after row 0. Data reaching the bank port in cycle t reaches row 0 of
-the tile in cycle t + 3.
+the tile in cycle t + 3, and the second vector of an FP8 word in cycle t + 4.
 
 ``row_swap`` of a row is high with vector 0 of a command whose swap bit is
 set, and low otherwise.
@@ -489,8 +491,8 @@ which is the depth of each tile's command queue. Full rate holds for every
 ``MATMUL`` of 4 vectors or more; shorter ones leave row cycles idle.
 
 Weight traffic is bounded by the DMA's 512 bits a cycle less the conflict
-stalls: an FP8 tile needs at least 1,024 cycles of DMA and a BF16 tile 2,048,
-plus one stall in four cycles of load. A workload keeps every row busy only if
+stalls: an FP8 tile needs 1,024 cycles of DMA and a BF16 tile 2,048, plus at
+most one stall for every four half lines written. A workload keeps every row busy only if
 each FP8 tile serves at least 1,280 vectors and each BF16 tile 2,560.
 
 Register ring

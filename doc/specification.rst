@@ -1,0 +1,805 @@
+Corrientes-SDS specification
+============================
+
+Corrientes-SDS is the systolic data setup and weight-FIFO sequencer of one
+matrix unit. The chip has eight matrix units, and each is a 256 x 256 systolic
+array fed by one such block. The block is a strip between the unified buffer
+(west) and the array (east). It reads activation vectors from eight
+unified-buffer banks, converts FP8 elements to BF16 and skews the vectors so
+that row r of the array receives its element r cycles after row 0. It also
+keeps weight tiles in a 1 Mbit FIFO, streams them to the array's top-edge
+loader and decides when each tile is swapped in.
+
+What is seen at the ports and registers is given in the Interface
+specification. This document describes how the block is built to meet it.
+
+.. list-table:: Targets
+   :header-rows: 1
+
+   * - Item
+     - Target
+   * - Kit
+     - ASAP7
+   * - Core clock
+     - 1.0 GHz at SS (0.63 V, 100 C), hold also at FF (0.77 V, 0 C)
+   * - Clock uncertainty
+     - 30 ps setup, 8 ps hold
+   * - Other clocks
+     - ``ring_clk`` 250 MHz, ``tck`` 50 MHz, scan shift 100 MHz
+   * - Throughput
+     - 256 row elements per cycle
+   * - Size
+     - about 224,000 instances and 16 SRAM macros as placed
+   * - Tile utilization
+     - 58% after routing, standard cells and taps
+   * - Channels between tiles
+     - at most 10 um
+   * - SLVT cells
+     - at most 28% of cells
+   * - Static IR drop
+     - 3% per rail at 1.25 times peak-workload power
+   * - Routing layers
+     - tiles M1 to M6, top M1 to M7, M8 and M9 for power
+
+Levels and names
+----------------
+
+The design has two levels. The names are fixed because the locked limits and
+the sign-off configurations use them.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Module
+     - Instances
+     - Contents
+   * - top
+     - ``sds``
+     - 1
+     - top logic, weight FIFO with 16 macros, port buffers, clock trunk
+   * - tile
+     - ``sds_tile``
+     - 8, ``g_tile[k].u_tile``
+     - 32 rows of data setup, hardened once and placed 8 times
+
+Tile k carries rows 32k to 32k+31 and serves bank k. Tile 0 is nearest the
+corner end of the array. Macro q = 4g + m is
+``u_fifo.g_group[g].g_macro[m].u_sram``, a ``weight_sram`` that wraps
+``fakeram7_256x256``.
+
+.. list-table:: Parameters of ``sds``
+   :header-rows: 1
+
+   * - Parameter
+     - Default
+     - Range
+     - Use
+   * - ``INSTR_QUEUE_DEPTH``
+     - 16
+     - 8 to 32
+     - instruction queue entries, set at first synthesis (see `Size
+       estimates`_)
+   * - ``CMD_PIPE_STAGES``
+     - 2
+     - 
+     - register stages from the sequencer to tile 0's ``cmd_in``
+   * - ``RESET_PIPE_STAGES``
+     - 2
+     - 
+     - register stages of the core reset from the top to the tiles
+
+Clock gates, synchronizers, the ring clock mux and the SRAMs are instantiated
+only through the wrappers ``sds_clock_gate`` (``ICGx1_ASAP7_75t_R``),
+``sds_sync``, ``sds_reset_sync``, ``sds_clock_mux`` and ``weight_sram``.
+
+Clocks and resets
+-----------------
+
+``core_clk`` (1.0 ns, 10 ns in scan shift) clocks everything but the ring
+node and the TAP. ``ring_clk`` (4.0 ns) clocks the register-ring node and is
+replaced by ``core_clk`` while ``test_mode`` is 1. ``tck`` (20 ns) clocks the
+TAP. The three clocks are asynchronous to each other, and every transfer
+between them is a four-phase request and acknowledge through 2-flop
+synchronizers with the data held stable while the request is high.
+
+``core_rst_n`` and ``ring_rst_n`` pass through a 3-flop ``sds_reset_sync`` in
+their own domain for assertion as well as release. Below it every register
+that has a reset uses it synchronously, because ASAP7 scan flops have no
+asynchronous reset. A reset therefore takes effect on a clock edge of its
+domain, and every ready output falls on that same edge. No port therefore
+accepts a transfer while the logic behind it is in reset, and no neighbour
+that is still running sees a ready output change part-way through a cycle. Datapath
+registers (skew lines, bank data, FIFO data) have no reset. The tiles take the
+core reset through ``RESET_PIPE_STAGES`` + 1 stages, 3 cycles by default.
+
+``trst_n`` is the exception. The TAP's state machine, instruction register and
+data registers are non-scan flops (``DFFASRHQNx1``) cleared asynchronously by
+``trst_n`` itself, so the TAP reaches Test-Logic-Reset with ``tck`` stopped.
+
+.. list-table:: Reset of one domain alone
+   :header-rows: 1
+
+   * - Reset
+     - Clears
+     - Keeps
+     - Minimum length
+   * - ``core_rst_n``
+     - instruction queue, decode, weight queue, sequencer, FIFO pointers (the
+       FIFO is empty afterwards), DMA skid buffer, error counter, BIST
+       controller and status, every tile's command queue and valid lines.
+       ``wl_*`` stops, and the array's loader must be reset with the block.
+     - ring node. A ring access in progress completes once with the error
+       flag.
+     - 64 ns with ``core_clk`` and ``ring_clk`` running
+   * - ``ring_rst_n``
+     - ring node buffers, packet state and handshake
+     - every core register. A core access already started completes in the
+       core domain and its response is lost.
+     - 64 ns with ``core_clk`` and ``ring_clk`` running
+   * - ``trst_n``
+     - TAP state (Test-Logic-Reset), instruction register (IDCODE),
+       MBIST_CTRL and the BIST start request
+     - core and ring. A running BIST continues.
+     - 20 ns, ``tck`` may be stopped
+
+The 64 ns minimum (16 ``ring_clk`` periods) is set so that the interrupted
+handshake between the two domains completes inside the reset. The other side
+then sees the reset, and the side that was reset leaves it with both
+handshake signals low. The worst chain is a ring reset that meets a register
+access in the core.
+
+.. list-table:: Worst handshake chain inside a reset
+   :header-rows: 1
+
+   * - Step
+     - Core reset alone
+     - Ring reset alone
+   * - port to internal reset, 3 synchronizer edges and the part-period
+       before the first
+     - 4 core periods, 4 ns
+     - 4 ring periods, 16 ns
+   * - cleared request or acknowledge crosses the other side's 2-flop
+       synchronizer
+     - 3 ring periods, 12 ns
+     - 3 core periods, 3 ns
+   * - other side ends the access and drops its own signal
+     - 1 ring period, 4 ns
+     - 1 core period, 1 ns
+   * - that signal crosses back through the reset side's synchronizer
+     - 3 core periods, 3 ns
+     - 3 ring periods, 12 ns
+   * - total
+     - 23 ns
+     - 32 ns
+
+The release also passes the synchronizer, so the internal reset lasts at least
+the port's length less one period of its clock, 60 ns for a 64 ns ring reset.
+This is above the 32 ns chain by 7 ``ring_clk`` periods. Both resets together
+run the two chains at once and are covered by the same length. The tiles'
+3-cycle reset lag falls inside the core column. ``instr_ready`` and
+``dma_ready`` rise no later than 6 ``core_clk`` cycles, and ``ring_in_ready``
+no later than 6 ``ring_clk`` cycles, after the reset port rises.
+
+The 20 ns minimum of ``trst_n`` is one ``tck`` period. The asynchronous clear
+needs far less, and one period lets a tester drive ``trst_n`` as a normal TAP
+signal. A BIST start request cleared by ``trst_n`` falls at the core's
+synchronizer, and the core drops its acknowledge in turn.
+
+Modes
+-----
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode
+     - SDC
+     - ``test_mode``
+     - ``scan_en``
+     - ``core_clk``
+     - Other settings
+   * - functional
+     - ``func``
+     - 0
+     - 0 at the port
+     - 1.0 ns
+     -
+   * - scan shift
+     - ``shift``
+     - 1
+     - free
+     - 10 ns
+     - ``ring_clk`` replaced by ``core_clk``, every port at 40% of 10 ns
+   * - at-speed capture
+     - ``capture``
+     - 1
+     - 0 by case analysis on the second-stage outputs (``scan_en_q``)
+     - 1.0 ns
+     - ``ring_clk`` replaced by ``core_clk``
+   * - memory BIST
+     - ``bist``
+     - 0
+     - 0 at the port
+     - 1.0 ns
+     - case analysis ``bist_select_q`` = 1, BIST owns the macro ports
+
+Every mode's SDC defines all three clocks. The tile has ``func``, ``shift``
+and ``capture`` only, since it contains no macro and no logic that changes
+with ``test_mode``. ``test_mode`` changes only while the clocks are stopped,
+which is why the ring clock mux needs no glitch-free switch.
+
+Units
+-----
+
+Instruction queue and decode
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The queue holds ``INSTR_QUEUE_DEPTH`` instructions of 128 bits. Decode takes
+one instruction a cycle at most, in order. A ``MATMUL`` goes to the command
+issue stage and a ``WEIGHT_LOAD`` goes to the sequencer's two-entry weight
+queue, so a held weight load never holds a ``MATMUL`` behind it. Illegal
+instructions are dropped and counted (Interface specification,
+Instructions).
+
+A weight load is unclaimed from its decode until a swap ``MATMUL`` claims it.
+At most three loads can be unclaimed: two in the weight queue and one in the
+array's shadow registers. A fourth ``WEIGHT_LOAD`` is dropped with cause 6
+rather than waited on. Without this rule decode would wait at it with the
+weight queue full, and the swap ``MATMUL`` that frees the queue would be stuck
+behind it. With the rule, whenever decode waits at a ``WEIGHT_LOAD`` the tile
+in the shadow registers is already claimed, so its swap runs and the queue
+drains.
+
+Sequencer and swap timing
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The sequencer keeps the FIFO's write and read pointers, starts weight loads
+and times swaps. A weight load starts only when its whole tile is in the FIFO,
+when no earlier tile waits in the shadow registers, and when its first beat
+will be on ``wl_*`` at least ``WL_GUARD`` = 256 cycles after the previous swap
+was on ``row_swap[0]`` (Interface specification, Weight loads).
+
+The guard depends on the loader property, which is part of the array's
+interface. A beat on ``wl_*`` in cycle t is placed in row r's shadow registers
+no earlier than t + r and no later than t + r + ``LOADER_LATENCY`` (2). A swap
+that is on ``row_swap[0]`` in cycle s passes row r, column c in cycle
+s + r + c, and has left row r by s + r + 255. A beat sent at t >= s + 256
+reaches row r no earlier than s + 256 + r, after the swap has passed every
+column of that row. The guard therefore equals the array's width, and no
+smaller value is safe.
+
+The first vector of a swap ``MATMUL`` is on ``row_swap[0]`` no earlier than
+T + 1 + ``LOADER_LATENCY``, where T is the cycle of the claimed tile's
+``wl_last``. The last beat then reaches row r by T + r + 2, one cycle before
+the swap. The sequencer computes T from the start of the load (the tile's
+length and the 3-cycle read pipeline are fixed), and releases the swap command
+a fixed number of cycles ahead, set by ``CMD_PIPE_STAGES`` and tile 0's
+32-cycle start delay. A swap therefore issues before ``wl_last``, and no row
+goes idle when the tile is loaded in time. Other ``MATMUL`` commands are never
+held by the weight queue.
+
+Commands start in order, one at a time in tile 0, and at most 8 in any 32
+consecutive cycles. A command waits 32 cycles in each tile's queue, so 8 is
+the most that can be waiting in a tile, and the queue has 8 entries.
+
+Weight FIFO
+~~~~~~~~~~~
+
+The FIFO holds 1,024 lines of 1,024 bits in sixteen ``fakeram7_256x256``
+macros in four groups of four. Line L is word L div 4 of group L mod 4, so
+consecutive lines fall in consecutive groups (Interface specification, Weight
+FIFO). It holds two FP8 tiles or one BF16 tile. One group is read a cycle, and
+a read takes priority over a DMA half line to the same group, which waits one
+cycle. ``dma_ready`` comes from a register, and a two-entry skid buffer takes
+the beat that arrives in the cycle it falls. In front of the macro pins a mux
+selected by ``bist_select_q`` gives the ports to BIST, and the macro read data
+goes to both. The macro's ``rd_out`` is valid only in the cycle after a read.
+
+Weight-load output
+~~~~~~~~~~~~~~~~~~
+
+The read cycle contains the macro access, the four-way group select and the
+wire across the macro stack, and ends in a register at the corner end. A
+second register drives ``wl_*``, so a line is on the bus 3 cycles after its
+read is issued.
+
+Register-ring node
+~~~~~~~~~~~~~~~~~~
+
+The node takes 32-bit flits with valid, ready and a head flag on
+``ring_clk``. It serves one access at a time and crosses each register access
+to ``core_clk`` by the four-phase handshake. A data flit without a header is
+dropped, so a node that leaves reset in mid-packet resynchronizes on the next
+header. Packet format, registers and back-pressure are in the Interface
+specification, Register ring.
+
+BIST controller
+~~~~~~~~~~~~~~~
+
+BIST runs March C− on every enabled macro in parallel, one operation a cycle
+at 1.0 GHz. Each word takes 10 operations, so a run is 10 x 256 = 2,560
+cycles. Each macro has its own compare, and bit q of the 16-bit fail mask
+names macro q. BIST starts only when the block is idle, and is otherwise
+refused with a status bit. While BIST owns the macros ``instr_ready`` and
+``dma_ready`` are low, and the FIFO is empty afterwards. After a core reset a
+start request that is still high is acknowledged without a run and reported
+as refused, which ends the handshake that the reset interrupted.
+
+TAP
+~~~
+
+The TAP is an IEEE 1149.1 controller with a 4-bit instruction register and the
+instructions ``BYPASS``, ``IDCODE``, ``MBIST_CTRL`` and ``MBIST_STATUS``
+(Interface specification, TAP and memory BIST). An Update-DR of MBIST_CTRL
+with the start bit set raises one request to ``core_clk``. The core samples
+the mask as held data once it sees the synchronized request, and the TAP
+clears its start bit on the acknowledge, so a later core reset cannot start
+BIST again.
+
+Reset, scan enable and ring clock
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The top contains both reset synchronizers, the reset pipeline to the tiles,
+the first scan-enable stage with its fan-out to the tiles, the top's own
+second scan-enable stage, the ring clock mux and the top's lockup latches.
+
+Setup tile
+~~~~~~~~~~
+
+A command from the tile above (from the top for tile 0) waits in an 8-entry
+queue and starts exactly 32 cycles after it arrived. The tile then requests
+bank words, one a cycle for BF16 and one every other cycle for FP8, since a
+512-bit word holds two FP8 vectors, and forwards the command to the tile
+below with rows remaining reduced by 32. Bank data returns two cycles after the
+request and is registered at the west edge. 32 lanes convert E4M3 and E5M2
+exactly to BF16, and rows at or past the active row count carry zero with
+valid set. The result is registered.
+
+The skew delays row j by j cycles in a 16-bit shift register ending in the
+row's output register. That is 16 x (0 + 1 + ... + 31) = 7,936 flops, most
+of the tile's area. ``row_valid`` and ``row_swap`` each come from one 31-stage
+tapped delay line. Clock gates stop the skew lines once no valid vector is
+inside them. Data reaching the bank port in cycle t leaves on row 0 in cycle
+t + 3 (t + 4 for the second vector of an FP8 word), within the specification's
+4 cycles plus skew.
+
+Throughput
+----------
+
+Rows are at full rate (256 row elements a cycle) whenever the command starts
+allow it and weight tiles arrive in time.
+
+A ``MATMUL`` of n vectors occupies tile 0 for n cycles in every format. With
+at most 8 starts in 32 cycles, rows are busy for min(1, 8n / 32) of the
+cycles when such commands run back to back.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Vectors per ``MATMUL``
+     - Row elements per cycle
+   * - 1
+     - 64
+   * - 2
+     - 128
+   * - 3
+     - 192
+   * - 4 or more
+     - 256
+
+Shorter commands are correct and slower.
+
+Weight tiles are limited by the DMA's 512 bits a cycle. An FP8 tile is 512
+lines of 1,024 bits, or 1,024 half lines, and a BF16 tile 2,048 half lines.
+A half line waits when its group is being read. Reads move on one group a
+cycle and writes one group every two half lines, so with reads in every cycle
+a write meets the read about once in seven cycles. The bound is taken as one
+stall for every four half lines, which covers any read pattern. An FP8
+tile thus needs at most 1,024 x 5/4 = 1,280 cycles of DMA and a BF16 tile
+2,048 x 5/4 = 2,560. At full rate a tile that serves n vectors is in use for
+n cycles, so every row stays busy only if each FP8 tile serves at least 1,280
+vectors and each BF16 tile at least 2,560.
+
+The sequencer's own limit is lower. With the guard, a 512-beat load and the
+swap rule, two swaps are at least 256 + 511 + 3 = 770 cycles apart for FP8
+and 256 + 1,023 + 3 = 1,282 for BF16. A BF16 tile fills the FIFO, so the next
+BF16 tile can be written only into lines that the current load has read. The
+DMA must then stream from the start of that load to hold the 2,560-cycle
+bound.
+
+Test
+----
+
+Scan chains
+~~~~~~~~~~~
+
+There are 32 chains. Chain i runs from ``scan_in[i]`` through a top segment,
+down through tiles 0 to 7 (``scan_down_*``), back up through tiles 7 to 0
+(``scan_up_*``) and through a last top segment to ``scan_out[i]``. A
+top-level wire joins tile 7's ``scan_down_out[i]`` to its ``scan_up_in[i]``.
+Every tile therefore contains 64 segments, and each chain has 18: 16 in the
+tiles and 2 in the top.
+
+Every segment ends in a lockup latch (``DLLx1``, transparent while
+``core_clk`` is low), so each crossing between instances passes through one.
+That is 64 latches in each tile and 64 in the top. A latch holds the data for
+the low half of the clock, which gives a crossing half a period of hold margin
+against skew between instances, 5 ns in shift.
+
+Chains are stitched by placement after the first global placement, so each
+segment links flops that lie near each other. The 64 segments of a tile
+are equal within one flop, and the top segments make up the rest, so the
+chains' lengths agree within 1%. A chain holds about
+(8 x tile scan flops + top scan flops) / 32 flops, about 2,500 with the
+estimates below, which is a 25 us load at 100 MHz. The TAP, the reset
+synchronizers and the scan-enable stages are not scanned. ASAP7 scan flops
+have only an inverting output, so the chain definitions give each flop's
+polarity.
+
+Scan enable and launch-on-capture
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Scan enable is pipelined. The top registers ``scan_en`` once and fans it out
+to every tile, which registers it again at its north edge (``scan_en_q``). The
+top's own flops use an equal second stage, so every scan flop sees
+``scan_en`` two ``core_clk`` edges after the port. Clock gates take their test
+enable from the second stage.
+
+At-speed capture is launch-on-capture with two ``core_clk`` pulses at
+1.0 ns. The tester holds the ``scan_en`` port low for exactly two slow pulses,
+during which the 0 passes both stages while the flops still shift, and raises
+it before the two at-speed pulses. At the launch edge the first stage takes
+the 1, and at the capture edge every tile's second stage must take it,
+1.0 ns later and up to 1.3 mm away.
+Otherwise the first unload pulse captures again in that tile and the response
+is lost. ``capture`` therefore holds scan enable at 0 on the second-stage
+outputs, not at the port, and the path from the first stage to every
+``scan_en_q`` is timed at 1.0 ns (see `Timing budgets at SS`_). The path is
+routed as a buffered tree down the strip centre.
+
+Memory BIST
+~~~~~~~~~~~
+
+March C− (⇑w0, ⇑(r0,w1), ⇑(r1,w0), ⇓(r0,w1), ⇓(r1,w0), ⇑r0) runs on every
+macro at 1.0 GHz, started and read through the TAP. The final-netlist BIST
+simulation holds one bit of one named macro stuck in the project's macro model
+and must read that macro's bit, and only it, in the fail mask.
+
+Floorplan
+---------
+
+The die is a strip of 120 by 1,420 um (about 12:1) between the unified buffer
+on the west and the array on the east. From north to south it holds the top
+logic block, the macro field and tiles 0 to 7. The array's top-edge loader
+starts at the strip's north end, which is the array's corner.
+
+.. list-table:: Strip, north to south
+   :header-rows: 1
+
+   * - Region
+     - Size (um)
+     - Derivation
+   * - top logic block
+     - 120 x 90
+     - estimate, corrected after first placement
+   * - channel
+     - 10
+     -
+   * - macro field
+     - 120 x 672
+     - 8 macros of 84 um along the strip
+   * - channel
+     - 10
+     -
+   * - tiles 0 to 7
+     - 8 of 110 x 71
+     - see below, between 5 um bands
+   * - channels between tiles
+     - 7 of 10
+     - the specification's maximum
+   * - total
+     - 1,420
+     - 90 + 10 + 672 + 10 + 8 x 71 + 7 x 10, and 1,420 / 120 = 11.8
+
+Tile size
+~~~~~~~~~
+
+A tile's cells come to about 4,500 um2: 9,500 scan flops (``SDFHx1``,
+0.3645 um2) are 3,460 um2, 9,500 inverters 415 um2, and the rest, with
+clock tree, hold buffers, lockup latches and taps, about 600 um2. At 58%
+utilization the core is 4,500 / 0.58 = 7,760 um2. The tile spans the strip
+less a band of 5 um on each side, 110 um, so it is 7,760 / 110 = 70.5 um
+tall, rounded to 71 um (263 rows of 0.27 um). The skew flops toggle every
+cycle in these 7,800 um2, and clock load, hold on the shift registers and IR
+drop all meet there.
+
+Macro field
+~~~~~~~~~~~
+
+``fakeram7_256x256`` is 33.25 by 84 um with its signal pins on one long edge.
+Two columns of eight are placed with the 84 um side along the strip. The west
+column is mirrored so that both pin edges face a centre channel of
+120 - 2 x 33.25 - 2 x 1.75 = 50 um, which holds the group select, the read and
+write pipelines, the hold buffers at the macro inputs and the clock trunk
+buffers. Group g takes macro rows 2g and 2g+1, group 0 nearest the top logic.
+
+Bands and pins
+~~~~~~~~~~~~~~
+
+The 5 um bands on the west and east edges hold the top's buffers for the bank
+and row ports, 527 + 576 per tile and 8,824 in all. They let each port sit
+directly opposite its tile's pin. They are kept until a sign-off run shows
+whether a tile pin at the die edge can serve as its port's buffer.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Ports
+     - Edge
+     - Pins
+     - Fit
+   * - ``ub_*`` of bank k
+     - west, opposite tile k
+     - 527
+     - 51 um of the tile's 71 um at two M4 tracks (96 nm) a pin
+   * - ``row_*`` of rows 32k to 32k+31
+     - east, opposite tile k, row order, row 0 north
+     - 576
+     - 55 um of 71 um at two M4 tracks a pin
+   * - ``wl_*``
+     - east edge of the top logic block, towards the loader
+     - 1,027
+     - 98.6 um on M4 alone exceeds the 90 um edge, so 514 go on M4 (49 um)
+       and 513 on M6 (66 um)
+   * - all others
+     - north
+     - 793
+     - 76 um of the 110 um between the bands at two M5 tracks a pin
+
+The tile's own pins follow the same sides: bank port west, rows east in order
+with row 0 north, command input, clock, reset and scan-enable north, and
+command output south. Scan segments pass through north and south.
+
+Layers
+~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Signal layers
+     - Power
+   * - tile
+     - M1 to M6
+     - pins on M6
+   * - top
+     - M1 to M7
+     - M7, M8 and M9 mesh, M5 straps over the macros
+
+M7 over the tiles is almost wholly power, since only the clock trunk, scan
+enable, reset and a few tens of other nets need it there.
+
+Clocking
+--------
+
+The ``core_clk`` root is at the north end. A designed trunk runs south along
+the strip centre on M7, with its buffers in the centre channel of the macro
+field and in the channels between tiles. It branches as a binary tree whose
+eight leaves are the tile clock pins, with the first split in the channel
+between tiles 3 and 4, so every tile sees the same trunk delay. Each tile has its own
+tree from its clock pin, identical in all eight copies.
+
+The branch that feeds the top's registers and the macros is a physical copy of
+a tile's path from the first split, with the same M7 length and the same
+buffers at the same spacing, taken off at the split and run back north in the
+centre channel. The trunk's 150 to 210 ps of wire delay is the same at SS and
+FF while the buffers' delay about halves, so a branch matched by buffers alone
+at SS would arrive 70 to 100 ps early at FF. A copied path scales with the
+corner exactly as the tiles' paths do.
+
+Every register on a port path, in the top and in all eight tiles, must be
+clocked within 30 ps of the mean arrival at SS and at FF. The sign-off command
+counts one level's registers only, so the project's flat timing script
+measures this across both levels after clock tree synthesis and at sign-off.
+
+``ring_clk`` and ``tck`` enter at the north edge and serve small domains in
+the top logic, each with its own tree.
+
+Power grid
+----------
+
+Bumps are on a 50 um grid with VDD and VSS alternating, so each rail has one
+bump per 5,000 um2. M9 straps are as wide as the pads and fed along the pad's
+length. M9, M8 and M7 form the top mesh, which drops to the tiles' M6 straps
+and to M5 straps over the macros. Every rail is fed only from the bumps.
+
+The specification's limit of 3% at 1.25 times peak-workload power is
+3 / 1.25 = 2.4% at the workload's own power, which is what the power analysis
+uses. The drops of the two levels add, so the limit is shared out.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Share
+     - At 0.7 V (typical corner)
+   * - top, bump to tile pins
+     - 2.0%
+     - 14 mV
+   * - tile, M6 pins to cell rails
+     - 0.4%
+     - 2.8 mV
+   * - total
+     - 2.4%
+     - 16.8 mV
+
+The top's share is the hard one. Tiles run at about 1.5 to 1.9 W/mm2, so the
+5,000 um2 served by one VDD bump draws 7.5 to 9.5 mW, or 10.7 to 13.6 mA at
+0.7 V. For 14 mV the mesh from a bump to the farthest point it serves must
+then be at most about 1.0 ohm effective. Wide M8 and M9 straps and M7 given
+over to power serve this, and a static IR estimate of the floorplanned mesh
+with this bump map confirms it before the first full pass.
+
+The peak workload has one read group (four macros) and one write pair active.
+The power analysis counts every macro at 5 mW on top of its Liberty power,
+which bounds any set of active macros.
+
+Timing budgets at SS
+--------------------
+
+Each path has 1,000 - 30 = 970 ps after the setup uncertainty. Component
+figures are estimates at SS: a flop's clock-to-output about 90 ps and setup
+about 40 ps (``SDFHx1`` at moderate load), a port or tile buffer about 30 ps,
+repeated wire on M5 to M7 about 0.4 ps per um, and 5% on-chip variation on
+cells and wire. Figures that rest on the macro's typical-only timing carry the
+specification's 10% derate and are estimates until routed.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Path
+     - Derivation (ps)
+     - Total of 970
+   * - FIFO read to corner register
+     - macro clock to output 218 + 10% = 240, group select 50, 700 um of
+       wire 280, setup 40, variation 30
+     - about 640
+   * - bank data in
+     - 400 outside, band buffer 30, tile input buffer 30, setup 40
+     - about 500
+   * - rows out
+     - clock to output 90, tile buffer 30, band buffer 30, 350 outside
+     - about 500
+   * - ``wl_*`` out
+     - clock to output 90, buffer and wire to the east edge 40, 500 outside
+     - about 630
+   * - command, top to tile 0
+     - 740 um in three segments (``CMD_PIPE_STAGES`` = 2), each clock to
+       output 90, 250 um of wire 100, setup 40
+     - about 230 a stage
+   * - scan enable, first stage to farthest ``scan_en_q`` in ``capture``
+     - clock to output 90, 1,300 um of buffered wire 520, setup 40,
+       variation 30
+     - about 680
+   * - scan crossing between instances in ``shift`` (hold)
+     - half of the 10 ns period at each lockup latch
+     - 5 ns of hold margin
+
+The command path keeps one register stage for at most 400 um of wire. The
+FIFO read and the scan-enable path are the long ones, and the first routed run
+replaces these estimates.
+
+Size estimates
+--------------
+
+The sizes below are estimates. They are corrected from the counts of the
+first synthesis and placement, and nothing is padded or cut to meet the
+specification's size.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Synthesized (estimate)
+     - Placed (estimate)
+     - Measured
+   * - tile
+     - about 21,000: 9,500 flops, 9,500 inverters, 2,000 other, about
+       4,500 um2
+     - about 26,000 with clock tree, hold buffers and lockup latches
+     - measured at first synthesis and placement: see the run record
+   * - top
+     - about 16,000 at the default queue depth
+     - about 32,000 with 10,600 port buffers, hold buffers at the macro
+       inputs and repeaters on the FIFO buses
+     - measured at first synthesis and placement: see the run record
+   * - block
+     - 
+     - 8 x 26,000 + 32,000 = 240,000 and 16 macros
+     - measured at first placement: see the run record
+
+Every top port bit other than the three clocks gets a buffer, 10,641 in all.
+The placed estimate is 7% over the specification's 224,000.
+``INSTR_QUEUE_DEPTH`` holds 128 flops an entry, so its range of 8 to 32 moves
+the total by about 3,000, and it is set at first synthesis to the depth whose
+placed total comes nearest 224,000.
+
+Verification
+------------
+
+The reference model comes before the RTL and models the block at its ports:
+instruction decode and its error causes, the weight queue and claims, the
+FIFO with its group conflicts, the weight-load, guard and swap timing, command
+starts, bank requests, conversion, pad zeroing and skew. The self-checking
+testbench compares every port against it cycle by cycle and is written from
+the Interface specification by someone other than the RTL's author. Each run
+prints BENCH PASS as its last line or BENCH FAIL, and has a watchdog.
+
+.. list-table:: Bench runs
+   :header-rows: 1
+
+   * - Run
+     - Checks
+   * - ``workload``
+     - sustained traffic with all rows injecting random data, the FIFO
+       reading and writing, and weight loads held by the guard beside
+       unswapped ``MATMUL`` commands. Measures ``FIGURE
+       row_elements_per_cycle`` over at least 2,048 steady cycles, which
+       must read 256, and gives the activity for power.
+   * - ``formats``
+     - BF16, E4M3 and E5M2 conversion with zeros, subnormals, NaN and
+       infinity, and pad zeroing for every active row count boundary
+   * - ``short_matmul``
+     - back-to-back ``MATMUL`` commands of 1 to 5 vectors in all formats,
+       with no bubble from 4 vectors up
+   * - ``swap_load``
+     - guard, swap timing at the earliest legal cycle, loads that wait for a
+       swap, swaps decoded while their tile is queued or loading, and the
+       loader at 0 and at ``LOADER_LATENCY``
+   * - ``illegal``
+     - every error cause, ERROR_COUNT saturation and its clear meeting a
+       count
+   * - ``ring``
+     - every register, pass-through traffic, responses, back-pressure and
+       headerless data flits
+   * - ``bist``
+     - March C− with a stuck bit, start and mask changed in one Update-DR at
+       several ``tck`` phases, refusal when busy, ready outputs while BIST
+       owns the macros, no restart after a later core reset
+   * - ``reset_core``
+     - core reset alone at its minimum length in mid-traffic and in every
+       cycle of a ring access and of a BIST start, and an access in the
+       first cycle after it
+   * - ``reset_ring``
+     - ring reset alone at its minimum length in each flit of a packet and
+       each cycle of a register access, and an access in the first cycle
+       after it
+   * - ``reset_tap_all``
+     - ``trst_n`` with ``tck`` stopped, all three resets together from a
+       random start state
+   * - ``dma``
+     - group conflicts, the skid buffer, a full FIFO and back-pressure
+
+The weight-FIFO ordering is model-checked in Murphi before the sequencer's
+RTL: DMA writes, group conflicts, loads, swaps, claims and the shadow-weight
+guard, at the smallest size at which requests collide. It checks ownership of
+each line and of the shadow registers, data order and freedom from deadlock.
+``make model`` runs it outside CI. Its findings, the decisions taken for it
+and what it leaves out are recorded at its first run: see the run record.
+Each counterexample becomes a bench case.
+
+The project's own scripts cover what the sign-off command does not measure:
+
+- a scan shift simulation of the final netlists that shifts a flush, then a
+  single one and a single zero, through every chain
+- a four-state simulation in which no control output is unknown after reset,
+  with ``tck`` held low through and after ``trst_n``
+- a gate-level launch-on-capture simulation of one pattern with the pipelined
+  scan enable
+- the final-netlist BIST simulation with one stuck macro
+- flat timing across both levels, with the port-register arrivals against
+  their mean at SS and FF
+- a static IR estimate of the floorplanned mesh
+- a check of the placed design and the flow's settings against the floorplan
+  and scan targets (utilization, keep-outs, pin sides, macro orientation,
+  chain lengths and lockup latches, routing layers) and the SLVT share
