@@ -540,7 +540,11 @@ acknowledge through 2-flop synchronizers, with address and data held stable
 while the request is high. An access made while the core is in reset, or
 interrupted by a core reset, completes with the error flag and read data 0.
 After either reset, each side accepts a new request only after it has seen
-the other side's request or acknowledge low.
+the other side's request or acknowledge low. A response to an access that
+ended with the error flag carries read data 0, or the write data for a write.
+A write that a core reset interrupts may already have taken effect. The ring
+node sees the core in reset from the assertion until about 3 ``core_clk``
+plus 2 ``ring_clk`` cycles after ``core_rst_n`` rises.
 
 .. list-table::
    :header-rows: 1
@@ -603,7 +607,12 @@ of ``tck``.
      - BYPASS
      - 1 bit, captures 0
 
-Data registers shift least significant bit first. An Update-DR of
+Data registers shift least significant bit first. Capture-DR of MBIST_CTRL
+loads its current contents, so the start bit reads 1 until the core has
+acknowledged it. Update-IR and Update-DR take effect on the rising ``tck``
+edge that leaves the Update state, half a period after the falling edge that
+IEEE 1149.1 names. Only the BIST handshake reads these registers, so no
+boundary-scan sequence sees the difference. An Update-DR of
 MBIST_CTRL with the start bit set raises a request to ``core_clk``, which
 crosses through a 2-flop synchronizer. The core samples the mask as held data
 once it sees the synchronized request, and acknowledges through a 2-flop
@@ -619,7 +628,8 @@ the FIFO is empty. Otherwise the status shows refused, with done low. A
 started run clears the status and sets busy, runs March C− (⇑w0, ⇑(r0,w1),
 ⇑(r1,w0), ⇓(r0,w1), ⇓(r1,w0), ⇑r0 over 256 words of all-zero and all-one
 data) on every enabled macro in parallel, one operation a cycle, then clears
-busy and sets done. Each macro compares its own reads, and bit q of the fail
+busy and sets done, 2,563 ``core_clk`` cycles after the acknowledge. A
+refused start also clears the fail mask and address. Each macro compares its own reads, and bit q of the fail
 mask names macro q. The first failing word address is that of the first
 mismatch in any macro, and 0 when none failed. While BIST owns the macros
 ``instr_ready`` and ``dma_ready`` are low, and the FIFO is empty afterwards.
@@ -669,9 +679,12 @@ Requests that meet
    * - instruction or DMA beat offered while BIST owns the macros
      - ready is low; the transfer waits
    * - TAP reads MBIST_STATUS while BIST runs
-     - busy is 1; other fields hold their last values
+     - busy is 1 and every other field reads 0, because they are captured
+       only once done or refused is set
    * - Update-DR of MBIST_CTRL while a start is still outstanding
      - the mask and start bit are updated in the TAP; the core uses the
        mask held when it saw the request
+   * - start request while a run is in progress
+     - not acknowledged until the run ends, then taken as a new start
    * - core reset while a BIST start is outstanding
      - the core acknowledges without a run and reports refused
