@@ -286,6 +286,10 @@ Tile k (``sds_tile``) serves rows 32k to 32k+31 and bank k.
      - south
      - scan segments
 
+``cmd_out_data`` is zero while ``cmd_out_valid`` is low. A tile takes a
+command only while its own reset stage is low, so the top sends none to tile
+0 until ``RESET_PIPE_STAGES`` + 2 cycles after its internal reset ends.
+
 The scan outputs are tied low in the RTL and driven by the chains after scan
 insertion. The tile has no ``test_mode`` port, since no logic in it changes
 with the mode.
