@@ -430,7 +430,10 @@ cause in ERROR_CAUSE, when:
 A weight load is unclaimed from the cycle its ``WEIGHT_LOAD`` is decoded
 until a later swap ``MATMUL`` is decoded, which claims the oldest unclaimed
 load. Causes are checked in the order of the table, and the first that holds
-is recorded.
+is recorded. Cause 6 is checked when a ``WEIGHT_LOAD`` reaches decode, before
+it waits for room in the weight queue. A dropped ``WEIGHT_LOAD`` reads no FIFO
+lines, so the DMA stream must carry exactly the tiles of the ``WEIGHT_LOAD``
+instructions that were not dropped, in their order.
 
 Instructions are decoded in order, one a cycle at most. Decode sends
 ``WEIGHT_LOAD`` to a two-entry weight queue and ``MATMUL`` to the command
@@ -454,8 +457,10 @@ One group is read a cycle, and a read takes priority. A DMA half line whose
 group is read in the cycle in which it would be written waits for the next
 cycle. ``dma_ready`` comes from a register, and a two-entry skid buffer takes
 the beat that arrives while it falls. ``dma_ready`` is low while the FIFO and
-skid buffer together hold 2048 half lines, while BIST owns the macros, and
-while the core reset is asserted.
+skid buffer together hold 2048 half lines, while BIST owns the macros, while
+the core reset is asserted, and in the cycle after one in which a half line
+waited for a read while another was accepted (the skid buffer then holds
+two).
 
 Weight loads
 ~~~~~~~~~~~~
@@ -471,6 +476,10 @@ starts only when all of these hold:
    in, so the array holds at most one waiting tile;
 3. the first beat will be on ``wl_*`` no earlier than 256 cycles (WL_GUARD)
    after the cycle in which the previous swap was on ``row_swap[0]``.
+
+A tile stops waiting in the shadow registers in the cycle after its swap is
+on ``row_swap[0]``. The load start decision in the swap's own cycle still
+treats the tile as waiting and the guard as not yet begun.
 
 Loader property: the array's loader places a beat that is on ``wl_*`` in
 cycle t into row r's shadow registers no earlier than cycle t + r and no later
