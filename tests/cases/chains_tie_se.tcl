@@ -1,0 +1,27 @@
+# usage: tclsh chains_tie_se.tcl NETLIST CHAIN_FILE OUTPUT
+# ties the SE pin of flop 100 of segment up 7 low, which leaves the SI and QN
+# connections as listed
+
+lassign $argv netlist_file chain_file output_file
+
+set channel [open $chain_file]
+set chains [read $channel]
+close $channel
+set start [string first "segment up 7 " $chains]
+regexp -start $start "\nflop 100 (\\S+) " $chains -> name
+
+set channel [open $netlist_file]
+set text [read $channel]
+close $channel
+
+set pattern "(\\\\[regsub -all {[][$.\\]} $name {\\&}] +\\(\[^;\]*\\.SE\\()\[^()\]*(\\))"
+if {![regsub $pattern $text "\\1case_low\\2" text]} {
+    puts stderr "chains_tie_se: no SE pin found on $name"
+    exit 1
+}
+regsub {\n\s*wire } $text "\n wire case_low;\n TIELOx1_ASAP7_75t_R case_tie (.L(case_low));\n wire " text
+
+set channel [open $output_file w]
+puts -nonewline $channel $text
+close $channel
+puts "chains_tie_se: SE of $name tied low"
