@@ -5,7 +5,21 @@ module sds_clock_mux (
     output logic clk_out
 );
 
-    // static select: test_mode only changes with both clocks stopped
-    assign clk_out = select_test ? clk_test : clk_func;
+    // kit cells, because a behavioural mux may gain a consensus term that
+    // passes clk_test whatever the select holds
+    logic select_func;
+
+    INVx2_ASAP7_75t_L u_select_inv (
+        .A(select_test),
+        .Y(select_func)
+    );
+
+    AO22x2_ASAP7_75t_L u_mux (
+        .A1(clk_test),
+        .A2(select_test),
+        .B1(clk_func),
+        .B2(select_func),
+        .Y (clk_out)
+    );
 
 endmodule
