@@ -1,0 +1,124 @@
+SHELL := /bin/bash
+.SHELLFLAGS := -eu -o pipefail -c
+.DELETE_ON_ERROR:
+.DEFAULT_GOAL := help
+
+include tools/tools.mk
+
+BUILD := build
+FLOW_COMMON := $(sort $(wildcard flow/common/*.tcl))
+
+# stages are redone when the content of their inputs changes, not their
+# dates, because each depends on a stamp that holds a hash of its inputs and
+# is rewritten only when that hash changes
+STAMP := scripts/stamp.sh
+
+.PHONY: help
+help:
+	@echo "make tile           tile flow through detailed placement"
+	@echo "make ci             every check that continuous integration runs"
+	@echo "make ci-tile        tile flow, flow checks, equivalence, early sign-off and target check"
+	@echo "make tile-timing    placed timing of the tile in every mode"
+	@echo "make clean-tile     remove the tile's build folder"
+
+# tile
+TILE := $(BUILD)/sds_tile
+TILE_RTL := rtl/common/sds_clock_gate.sv $(sort $(wildcard rtl/tile/*.sv))
+TILE_SDC := $(sort $(wildcard constraints/sds_tile/*.sdc))
+TILE_MODES := func capture shift
+TILE_FLOW := $(FLOW_COMMON) flow/sds_tile/settings.tcl $(TILE_SDC)
+TILE_NETLIST := $(TILE)/synth/sds_tile.v
+TILE_PLACED := $(TILE)/8_detail_place
+
+$(TILE)/synth.stamp: FORCE
+	@STAMP_TEXT='$(SYNTH_SETTINGS)' $(STAMP) $@ $(TILE_RTL) $(TILE_SDC) $(SYNTH_SCRIPT) flow/common/kit.tcl
+
+$(TILE_NETLIST): $(TILE)/synth.stamp
+	@echo "synthesis: sds_tile"
+	@start=$$(date +%s); \
+	$(call synthesize,sds_tile,$(TILE_RTL),constraints/sds_tile/func.sdc,$(TILE)/synth); \
+	mkdir -p $(TILE)/logs && echo "synthesis $$(( $$(date +%s) - start )) s" >> $(TILE)/logs/run_times.txt
+	@tclsh scripts/cell_summary.tcl $@ > $(TILE)/synth/reports/summary.rpt
+	@cat $(TILE)/synth/reports/summary.rpt
+
+# tile_stage STAGE INPUT: one layout stage, from the saved result of the one before
+define tile_stage
+$(TILE)/$(1).stamp: $(2) FORCE
+	@STAMP_TEXT='$$(PNR_SETTINGS)' $$(STAMP) $$@ $(2) flow/sds_tile/$(1).tcl $$(TILE_FLOW)
+
+$(TILE)/$(1).odb: $(TILE)/$(1).stamp
+	@echo "layout: sds_tile $(1)"
+	@start=$$$$(date +%s); \
+	$$(call place_route,flow/sds_tile/$(1).tcl,$(TILE),$(TILE)/logs/$(1).log,FLOW_NETLIST=$(TILE_NETLIST)); \
+	echo "$(1) $$$$(( $$$$(date +%s) - start )) s" >> $(TILE)/logs/run_times.txt
+endef
+
+$(eval $(call tile_stage,1_floorplan,$(TILE_NETLIST)))
+$(eval $(call tile_stage,2_pins,$(TILE)/1_floorplan.odb))
+$(eval $(call tile_stage,3_taps,$(TILE)/2_pins.odb))
+$(eval $(call tile_stage,4_pdn,$(TILE)/3_taps.odb))
+$(eval $(call tile_stage,5_scan_swap,$(TILE)/4_pdn.odb))
+$(eval $(call tile_stage,6_global_place,$(TILE)/5_scan_swap.odb))
+$(eval $(call tile_stage,7_scan_stitch,$(TILE)/6_global_place.odb))
+$(eval $(call tile_stage,8_detail_place,$(TILE)/7_scan_stitch.odb))
+
+$(TILE_PLACED).def $(TILE_PLACED).v: $(TILE_PLACED).odb
+$(TILE)/scan_chains.txt: $(TILE)/7_scan_stitch.odb
+
+.PHONY: tile
+tile: $(TILE_PLACED).odb
+
+# flow checks and placed timing, one session a mode
+$(TILE)/checks/%.rpt: $(TILE_PLACED).odb flow/sds_tile/check.tcl $(TILE_FLOW)
+	@$(call place_route,flow/sds_tile/check.tcl,$(TILE),$(TILE)/logs/check_$*.log,FLOW_MODE=$*)
+
+.PHONY: tile-checks tile-timing
+tile-checks: $(foreach mode,$(TILE_MODES),$(TILE)/checks/$(mode).rpt)
+	@tclsh scripts/check_flow_reports.tcl $(TILE)/checks $(TILE_MODES)
+
+tile-timing: tile-checks
+	@grep -H _ps $(foreach mode,$(TILE_MODES),$(TILE)/checks/$(mode).rpt)
+
+# equivalence of the placed netlist with the RTL, scan held off
+$(TILE)/equivalence.done: $(TILE_PLACED).v $(TILE_RTL) tools/prove_equivalence.tcl
+	@echo "equivalence: sds_tile"
+	@$(call prove_equivalence,sds_tile,$(TILE_RTL),$(TILE_PLACED).v,$(TILE)/synth/stages,$(TILE)/equivalence,scan_down_out scan_up_out,scan_en_in 0,core_clk,SDFH SE 0) \
+	    > $(TILE)/logs/equivalence.log 2>&1 || { tail -20 $(TILE)/logs/equivalence.log; exit 1; }
+	@touch $@
+
+# early sign-off on the placed layout
+.PHONY: tile-early
+tile-early: $(TILE_PLACED).def
+	signoff run signoff/sds_tile.toml --early $(TILE_PLACED).def
+
+# floorplan and scan targets
+TILE_TARGET_SETTINGS ?= flow/sds_tile/settings.tcl
+
+.PHONY: tile-targets
+tile-targets: $(TILE_PLACED).def $(TILE)/scan_chains.txt
+	@CHECK_DEF=$(TILE_PLACED).def CHECK_CHAINS=$(TILE)/scan_chains.txt CHECK_SETTINGS=$(TILE_TARGET_SETTINGS) \
+	    openroad -no_splash -exit -threads 1 scripts/check_targets.tcl > $(TILE)/logs/targets.log 2>&1 \
+	    || { grep -v '^\[INFO' $(TILE)/logs/targets.log; exit 1; }
+	@grep -v '^\[INFO' $(TILE)/logs/targets.log
+
+.PHONY: ci-tile
+ci-tile: tile-checks $(TILE)/equivalence.done tile-early tile-targets
+
+# the sign-off command's checks of the sources and the bench
+.PHONY: ci-bench
+ci-bench:
+	signoff run signoff/sds.toml --only lock,design,bench
+
+.PHONY: clean-tile
+clean-tile:
+	rm -rf $(TILE)
+
+.PHONY: FORCE
+FORCE:
+
+-include $(sort $(wildcard flow/*/*.mk model/*.mk tests/*.mk tb/*.mk))
+
+# continuous integration
+# included makefiles add their own levels to CI_TARGETS
+.PHONY: ci
+ci: ci-bench ci-tile $(CI_TARGETS)

@@ -1,0 +1,48 @@
+# on-chip variation
+set_timing_derate -early 0.95 -cell_delay
+set_timing_derate -late 1.05 -cell_delay
+set_timing_derate -early 0.95 -net_delay
+set_timing_derate -late 1.05 -net_delay
+
+# drivers and loads
+set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
+set_load 10 [all_outputs]
+
+source /opt/signoff/sdc.tcl
+set outside [at_mean_arrival core_clk]
+
+# bank port, west edge
+set bank_inputs [get_ports ub_rdata*]
+set bank_outputs [get_ports {ub_req ub_addr*}]
+set_input_delay {*}$outside -max 470 $bank_inputs
+set_input_delay {*}$outside -min 0 $bank_inputs
+set_output_delay {*}$outside -max 470 $bank_outputs
+set_output_delay {*}$outside -min 0 $bank_outputs
+
+# rows, east edge
+set row_outputs [get_ports {row_data* row_valid* row_swap*}]
+set_output_delay {*}$outside -max 420 $row_outputs
+set_output_delay {*}$outside -min 0 $row_outputs
+
+# command, tile above to tile below
+set command_inputs [get_ports cmd_in_*]
+set command_outputs [get_ports cmd_out_*]
+set_input_delay {*}$outside -max 525 $command_inputs
+set_input_delay {*}$outside -min 0 $command_inputs
+set_output_delay {*}$outside -max 525 $command_outputs
+set_output_delay {*}$outside -min 0 $command_outputs
+
+# reset and scan enable, from the top's last stages
+set stage_inputs [get_ports {rst_in scan_en_in}]
+set_input_delay {*}$outside -max 700 $stage_inputs
+set_input_delay {*}$outside -min 0 $stage_inputs
+
+# scan segments
+# each segment leaves through a lockup latch that opens on the falling edge,
+# so the outputs get a short budget and the inputs a long one
+set scan_inputs [get_ports {scan_down_in* scan_up_in*}]
+set scan_outputs [get_ports {scan_down_out* scan_up_out*}]
+set_input_delay {*}$outside -max 750 $scan_inputs
+set_input_delay {*}$outside -min 0 $scan_inputs
+set_output_delay {*}$outside -max 300 $scan_outputs
+set_output_delay {*}$outside -min 0 $scan_outputs
