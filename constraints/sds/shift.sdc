@@ -1,0 +1,100 @@
+# clocks
+create_clock -name core_clk -period 10000 [get_ports core_clk]
+create_clock -name ring_clk -period 4000 [get_ports ring_clk]
+create_clock -name tck -period 20000 [get_ports tck]
+set_clock_uncertainty -setup 30 [all_clocks]
+set_clock_uncertainty -hold 8 [all_clocks]
+
+# on-chip variation
+set_timing_derate -early 0.95
+set_timing_derate -late 1.05
+# the fakeram has a typical view only, so it is derated by 10% at every corner
+set_timing_derate -cell_delay -early 0.90 [get_lib_cells */fakeram7_256x256]
+set_timing_derate -cell_delay -late 1.10 [get_lib_cells */fakeram7_256x256]
+
+# mode
+# test mode: the ring clock mux passes core_clk to the ring node
+set_case_analysis 1 [get_ports test_mode]
+
+# drivers and loads
+set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
+set_load 10 [all_outputs]
+
+source /opt/signoff/sdc.tcl
+
+# core_clk: instructions
+set core [at_mean_arrival core_clk]
+set_input_delay {*}$core -max 4000 [get_ports {instr_valid instr_data*}]
+set_input_delay {*}$core -min 0 [get_ports {instr_valid instr_data*}]
+set_output_delay {*}$core -max 4000 [get_ports instr_ready]
+set_output_delay {*}$core -min 0 [get_ports instr_ready]
+
+# core_clk: dma weights
+set_input_delay {*}$core -max 4000 [get_ports {dma_valid dma_data*}]
+set_input_delay {*}$core -min 0 [get_ports {dma_valid dma_data*}]
+set_output_delay {*}$core -max 4000 [get_ports dma_ready]
+set_output_delay {*}$core -min 0 [get_ports dma_ready]
+
+# core_clk: unified-buffer banks
+set_input_delay {*}$core -max 4000 [get_ports ub_rdata*]
+set_input_delay {*}$core -min 0 [get_ports ub_rdata*]
+set_output_delay {*}$core -max 4000 [get_ports {ub_req* ub_addr*}]
+set_output_delay {*}$core -min 0 [get_ports {ub_req* ub_addr*}]
+
+# core_clk: array rows
+set_output_delay {*}$core -max 4000 [get_ports {row_data* row_valid* row_swap*}]
+set_output_delay {*}$core -min 0 [get_ports {row_data* row_valid* row_swap*}]
+
+# core_clk: weight load
+set_output_delay {*}$core -max 4000 [get_ports wl_*]
+set_output_delay {*}$core -min 0 [get_ports wl_*]
+
+# core_clk: test
+set_input_delay {*}$core -max 4000 [get_ports {test_mode scan_en scan_in*}]
+set_input_delay {*}$core -min 0 [get_ports {test_mode scan_en scan_in*}]
+set_output_delay {*}$core -max 4000 [get_ports scan_out*]
+set_output_delay {*}$core -min 0 [get_ports scan_out*]
+
+# core_clk: register ring, which runs on core_clk in test mode
+set_input_delay {*}$core -max 4000 [get_ports {ring_in_valid ring_in_head ring_in_data* ring_out_ready}]
+set_input_delay {*}$core -min 0 [get_ports {ring_in_valid ring_in_head ring_in_data* ring_out_ready}]
+set_output_delay {*}$core -max 4000 [get_ports {ring_in_ready ring_out_valid ring_out_head ring_out_data*}]
+set_output_delay {*}$core -min 0 [get_ports {ring_in_ready ring_out_valid ring_out_head ring_out_data*}]
+
+# tck: test access port
+set tap [at_mean_arrival tck]
+set_input_delay {*}$tap -max 8000 [get_ports {tms tdi}]
+set_input_delay {*}$tap -min 0 [get_ports {tms tdi}]
+set_output_delay {*}$tap -max 8000 [get_ports tdo]
+set_output_delay {*}$tap -min 0 [get_ports tdo]
+
+# static inputs
+# ring_node_id is a static strap that changes only while the ring node is in reset, so it is bounded by one shift
+# period instead of being timed as ring data
+set_max_delay 10000 -ignore_clock_latency -from [get_ports ring_node_id*]
+# a static strap has no hold relation to any clock
+set_false_path -hold -from [get_ports ring_node_id*]
+
+# asynchronous resets
+# core_rst_n reaches only its reset synchronizer, so it gets the 6000 ps that a core input has inside the block
+set_max_delay 6000 -ignore_clock_latency -from [get_ports core_rst_n]
+# the synchronizer absorbs any arrival, so there is no hold check
+set_false_path -hold -from [get_ports core_rst_n]
+# ring_rst_n reaches only its reset synchronizer, which runs on core_clk in test mode
+set_max_delay 6000 -ignore_clock_latency -from [get_ports ring_rst_n]
+# the synchronizer absorbs any arrival, so there is no hold check
+set_false_path -hold -from [get_ports ring_rst_n]
+# trst_n clears the TAP flops directly, as IEEE 1149.1 allows with tck stopped, and gets 60% of the tck period
+set_max_delay 12000 -ignore_clock_latency -from [get_ports trst_n]
+# release is not timed against tck, because the TAP stays in Test-Logic-Reset while tms is high
+set_false_path -hold -from [get_ports trst_n]
+
+# clock crossings
+# the BIST start and mask cross from the TAP as one request and held data through 2-flop synchronizers
+set_max_delay 10000 -ignore_clock_latency -from [get_clocks tck] -to [get_clocks core_clk]
+# the BIST acknowledge and held status cross back to the TAP the same way
+set_max_delay 10000 -ignore_clock_latency -from [get_clocks core_clk] -to [get_clocks tck]
+# tck and core clocks are asynchronous, so crossings have no hold relation
+set_false_path -hold -from [get_clocks tck] -to [get_clocks core_clk]
+# tck and core clocks are asynchronous, so crossings have no hold relation
+set_false_path -hold -from [get_clocks core_clk] -to [get_clocks tck]
