@@ -15,11 +15,19 @@ STAMP := scripts/stamp.sh
 
 .PHONY: help
 help:
-	@echo "make tile           tile flow through detailed placement"
 	@echo "make ci             every check that continuous integration runs"
+	@echo "make tile           tile flow through detailed placement"
 	@echo "make ci-tile        tile flow, flow checks, equivalence, early sign-off and target check"
 	@echo "make tile-timing    placed timing of the tile in every mode"
+	@echo "make top            top flow through detailed placement, on the tile's views"
+	@echo "make top-timing     placed timing of the top in every mode"
+	@echo "make top-ir         static IR estimate of the floorplanned top grid"
+	@echo "make top-early      early sign-off of the placed top"
+	@echo "make fourstate      four-state reset check of the RTL"
+	@echo "make chains         scan shift simulation of the placed tile"
+	@echo "make model          model check of the weight-FIFO ordering (not in CI)"
 	@echo "make clean-tile     remove the tile's build folder"
+	@echo "make clean-top      remove the top's build folder"
 
 # tile
 TILE := $(BUILD)/sds_tile
@@ -104,10 +112,18 @@ tile-targets: $(TILE_PLACED).def $(TILE)/scan_chains.txt
 .PHONY: ci-tile
 ci-tile: tile-checks $(TILE)/equivalence.done tile-early tile-targets
 
-# the sign-off command's checks of the sources and the bench
-.PHONY: ci-bench
-ci-bench:
-	signoff run signoff/sds.toml --only lock,design,bench
+# the sign-off command's checks of the sources, the bench and its mutants
+SOURCE_CHECKS := lock,design,bench,mutants
+
+.PHONY: ci-lock ci-sources-tile ci-sources-top
+ci-lock:
+	signoff lock
+
+ci-sources-tile:
+	signoff run signoff/sds_tile.toml --only $(SOURCE_CHECKS) -j 6 --out $(BUILD)/signoff/ci_sds_tile
+
+ci-sources-top:
+	signoff run signoff/sds.toml --only $(SOURCE_CHECKS) -j 6 --out $(BUILD)/signoff/ci_sds
 
 .PHONY: clean-tile
 clean-tile:
@@ -119,6 +135,9 @@ FORCE:
 -include $(sort $(wildcard flow/*/*.mk model/*.mk tests/*.mk tb/*.mk))
 
 # continuous integration
-# included makefiles add their own levels to CI_TARGETS
+# every step runs, and the last line counts the passed and failed ones
+CI_STEPS := ci-lock ci-sources-tile ci-sources-top ci-tile top-early fourstate chains
+
 .PHONY: ci
-ci: ci-bench ci-tile $(CI_TARGETS)
+ci:
+	@scripts/ci_steps.sh $(CI_STEPS)

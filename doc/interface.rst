@@ -635,7 +635,9 @@ reset the core acknowledges a request that is already high without starting
 a run and reports it as refused, and holds the acknowledge until the request
 falls.
 
-BIST starts only when the block is idle: the instruction queue, weight queue
+When the core sees a start request it first spends one ``core_clk`` cycle
+deciding, and ``instr_ready`` and ``dma_ready`` are low in that cycle whether
+the start is then taken or refused. BIST starts only when the block is idle: the instruction queue, weight queue
 and DMA skid buffer are empty, no command or weight load is in progress, and
 the FIFO is empty. Otherwise the status shows refused, with done low. A
 started run clears the status and sets busy, runs March C− (⇑w0, ⇑(r0,w1),

@@ -1,5 +1,5 @@
 module sds #(
-    parameter int INSTR_QUEUE_DEPTH = 16,
+    parameter int INSTR_QUEUE_DEPTH = 8,
     parameter int CMD_PIPE_STAGES   = 2,
     parameter int RESET_PIPE_STAGES = 2
 ) (
@@ -98,6 +98,7 @@ module sds #(
     logic          bist_ack;
     logic [26:0]   bist_status;
     logic          bist_select;
+    logic          bist_claim;
     logic [15:0]   mem_ce;
     logic [15:0]   mem_we;
     logic [7:0]    mem_addr;
@@ -144,7 +145,7 @@ module sds #(
         datapath_rst_q <= core_rst;
     end
 
-    assign port_block = core_rst | bist_select;
+    assign port_block = core_rst | bist_select | bist_claim;
 
     // reset pipeline to the tiles
     always_ff @(posedge core_clk) begin
@@ -251,9 +252,8 @@ module sds #(
         .fifo_clear (fifo_clear)
     );
 
-    // idle for bist, counting a transfer accepted at the coming edge
+    // idle for bist, judged while bist_claim holds the ready outputs low
     assign block_idle = queue_empty
-                     && !(instr_valid && instr_ready)
                      && sequencer_idle
                      && fifo_idle;
 
@@ -320,6 +320,7 @@ module sds #(
         .bist_status(bist_status),
         .block_idle (block_idle),
         .bist_select(bist_select),
+        .bist_claim (bist_claim),
         .mem_ce     (mem_ce),
         .mem_we     (mem_we),
         .mem_addr   (mem_addr),

@@ -7,6 +7,7 @@ module sds_bist (
     output logic [26:0]   bist_status,
     input  logic          block_idle,
     output logic          bist_select,
+    output logic          bist_claim,
     output logic [15:0]   mem_ce,
     output logic [15:0]   mem_we,
     output logic [7:0]    mem_addr,
@@ -17,6 +18,7 @@ module sds_bist (
 
     typedef enum logic [1:0] {
         BIST_IDLE,
+        BIST_CLAIM,
         BIST_RUN,
         BIST_DRAIN
     } bist_state_t;
@@ -25,6 +27,7 @@ module sds_bist (
     logic          armed_q;
     logic          acknowledge_q;
     logic          request_new;
+    logic          decide;
     logic          run_start;
     logic          run_refuse;
 
@@ -75,9 +78,12 @@ module sds_bist (
     // a request that is already high when the core leaves reset is answered
     // as refused, so that a core reset never starts a run from an old start.
     // a request made during a run waits for the run to end.
+    // the claim cycle holds the ready outputs low before idle is judged, so
+    // no transfer offered at the ports can reach the start decision.
     assign request_new = request_sync & ~acknowledge_q & (state_q == BIST_IDLE);
-    assign run_start   = request_new & armed_q & block_idle;
-    assign run_refuse  = request_new & ~(armed_q & block_idle);
+    assign decide      = (state_q == BIST_CLAIM);
+    assign run_start   = decide & armed_q & block_idle;
+    assign run_refuse  = decide & ~(armed_q & block_idle);
 
     always_ff @(posedge core_clk) begin
         if (core_rst) begin
@@ -87,7 +93,7 @@ module sds_bist (
             if (!request_sync) begin
                 armed_q <= 1'b1;
             end
-            if (request_new) begin
+            if (decide) begin
                 acknowledge_q <= 1'b1;
             end else if (!request_sync) begin
                 acknowledge_q <= 1'b0;
@@ -120,11 +126,18 @@ module sds_bist (
         end else begin
             case (state_q)
                 BIST_IDLE: begin
+                    if (request_new) begin
+                        state_q <= BIST_CLAIM;
+                    end
+                end
+                BIST_CLAIM: begin
                     if (run_start) begin
                         state_q       <= BIST_RUN;
                         element_q     <= '0;
                         step_q        <= '0;
                         write_phase_q <= 1'b0;
+                    end else begin
+                        state_q <= BIST_IDLE;
                     end
                 end
                 BIST_RUN: begin
@@ -219,7 +232,7 @@ module sds_bist (
                 refused_q     <= run_refuse;
                 fail_q        <= '0;
                 first_addr_q  <= '0;
-            end else if (state_q != BIST_IDLE) begin
+            end else if (state_q == BIST_RUN || state_q == BIST_DRAIN) begin
                 fail_q <= fail_q | macro_fail;
                 if (fail_q == '0 && macro_fail != '0) begin
                     first_addr_q <= group_addr_q;
@@ -240,6 +253,7 @@ module sds_bist (
     assign bist_ack    = acknowledge_q;
     assign bist_status = {first_addr_q, fail_q, refused_q, done_q, bist_select_q};
     assign bist_select = bist_select_q;
+    assign bist_claim  = decide;
     assign mem_ce      = mem_ce_q;
     assign mem_we      = mem_we_q;
     assign mem_addr    = mem_addr_q;

@@ -383,7 +383,6 @@ module sds_weight_fifo (
     assign half_lines = held_q;
     assign idle       = !skid_used
                      && held_q == '0
-                     && !dma_push
                      && !read_active_q
                      && !load_start
                      && !pin_read_q
