@@ -73,6 +73,33 @@ $(eval $(call tile_stage,8_detail_place,$(TILE)/7_scan_stitch.odb))
 $(TILE_PLACED).def $(TILE_PLACED).v: $(TILE_PLACED).odb
 $(TILE)/scan_chains.txt: $(TILE)/7_scan_stitch.odb
 
+# clock tree to GDS
+# these stages time the slow and fast corners together
+TILE_ROUTE_FLOW := $(TILE_FLOW) flow/sds_tile/corners.tcl
+TILE_FINAL := $(TILE)/13_final
+
+define tile_route_stage
+$(TILE)/$(1).stamp: $(2) FORCE
+	@STAMP_TEXT='$$(PNR_SETTINGS)' $$(STAMP) $$@ $(2) flow/sds_tile/$(1).tcl $$(TILE_ROUTE_FLOW)
+
+$(TILE)/$(1).odb: $(TILE)/$(1).stamp
+	@echo "layout: sds_tile $(1)"
+	@start=$$$$(date +%s); \
+	$$(call place_route,flow/sds_tile/$(1).tcl,$(TILE),$(TILE)/logs/$(1).log); \
+	echo "$(1) $$$$(( $$$$(date +%s) - start )) s" >> $(TILE)/logs/run_times.txt
+endef
+
+$(eval $(call tile_route_stage,9_clock_tree,$(TILE_PLACED).odb))
+$(eval $(call tile_route_stage,10_global_route,$(TILE)/9_clock_tree.odb))
+$(eval $(call tile_route_stage,11_detail_route,$(TILE)/10_global_route.odb))
+$(eval $(call tile_route_stage,12_fill,$(TILE)/11_detail_route.odb))
+$(eval $(call tile_route_stage,13_final,$(TILE)/12_fill.odb))
+
+$(TILE_FINAL).def $(TILE_FINAL).v: $(TILE_FINAL).odb
+
+.PHONY: tile-route
+tile-route: $(TILE_FINAL).odb
+
 .PHONY: tile
 tile: $(TILE_PLACED).odb
 
@@ -133,6 +160,16 @@ clean-tile:
 FORCE:
 
 -include $(sort $(wildcard flow/*/*.mk model/*.mk tests/*.mk tb/*.mk))
+
+# layout picture for the README, north to the left
+PICTURE_LEFS = $(FLOW_HOME)/platforms/asap7/lef/asap7_tech_1x_201209.lef \
+    $(foreach flavour,L R SL,$(FLOW_HOME)/platforms/asap7/lef/asap7sc7p5t_28_$(flavour)_1x_220121a.lef) \
+    $(FLOW_HOME)/platforms/asap7/lef/fakeram7_256x256.lef $(abspath $(TOP_VIEWS)/sds_tile.lef)
+
+.PHONY: picture
+picture: $(TOP_PLACED).def
+	klayout -zz -r scripts/layout_picture.py -rd def=$(abspath $(TOP_PLACED).def) \
+	    -rd lefs="$(PICTURE_LEFS)" -rd out=doc/images/sds_placed.png -rd width=1600
 
 # continuous integration
 # every step runs, and the last line counts the passed and failed ones

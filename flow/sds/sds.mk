@@ -49,7 +49,7 @@ top-synth: $(TOP_NETLIST)
 
 # top_stage STAGE INPUT: one layout stage, from the saved result of the one before
 define top_stage
-$(TOP)/$(1).stamp: $(2) FORCE
+$(TOP)/$(1).stamp: $(2) $$(TOP_TILE_VIEWS) FORCE
 	@STAMP_TEXT='$$(PNR_SETTINGS)' $$(STAMP) $$@ $(2) flow/sds/$(1).tcl $$(TOP_FLOW) $$(TOP_VIEWS)/sds_tile.lef $$(TOP_VIEWS)/sds_tile_SS.lib
 
 $(TOP)/$(1).odb: $(TOP)/$(1).stamp

@@ -9,12 +9,12 @@ module sds_clock_mux (
     // passes clk_test whatever the select holds
     logic select_func;
 
-    INVx2_ASAP7_75t_L u_select_inv (
+    INVx2_ASAP7_75t_R u_select_inv (
         .A(select_test),
         .Y(select_func)
     );
 
-    AO22x2_ASAP7_75t_L u_mux (
+    AO22x2_ASAP7_75t_R u_mux (
         .A1(clk_test),
         .A2(select_test),
         .B1(clk_func),
