@@ -57,6 +57,20 @@ foreach region [list $north $south] side {west east} {
 }
 
 set core_clock [[$block findBTerm core_clk] getNet]
+
+# core_clk itself, or the output of a clock gate on core_clk
+proc on_core_clock {net} {
+    global core_clock
+    if {$net eq $core_clock} {
+        return 1
+    }
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal] && [string match ICG* [[[$iterm getInst] getMaster] getName]]} {
+            return [expr {[net_of [$iterm getInst] CLK] eq $core_clock}]
+        }
+    }
+    return 0
+}
 set chains [open $build/scan_chains_top.txt w]
 puts $chains "# segment DIRECTION INDEX INPUT OUTPUT LENGTH OUTPUT_INVERTED"
 puts $chains "# flop POSITION INSTANCE INVERTED (QN against the segment input)"
@@ -102,7 +116,7 @@ for {set column 0} {$column < $column_count} {incr column} {
     set end [expr {[llength $members] - 1}]
     while {$end >= 0} {
         set inst [lindex $members $end 2]
-        if {[net_of $inst CLK] eq $core_clock && ![string match *sync_stage* [$inst getName]]} {
+        if {[on_core_clock [net_of $inst CLK]] && ![string match *sync_stage* [$inst getName]]} {
             break
         }
         incr end -1
