@@ -44,13 +44,16 @@ scripts.
      - The FIFO and top logic are at the array's corner end, so the loader
        starts at the strip's north end, where ``wl_*`` leaves. The geometry
        is now stated.
-     - pin-side check of the floorplan, Integration notes
+     - pin-side check of the floorplan, Integration notes (Array geometry,
+       which records the distance from ``wl_*`` to row 0 as open)
    * - O, lesser
      - Tile cells come to about 4,500 um2, which the first tile and strip
        sizes did not hold.
      - lesser
-     - Tile 110 by 71 um at 58%, strip 120 by 1,420 um.
-     - utilization check of the floorplan, first placement
+     - Tile 110 by 71 um at 58%, strip 120 by 1,420 um. Corrected from the
+       first synthesis and placement to a tile of 110.16 by 83.16 um (57.9%
+       with the reserve) and a strip of 120.204 by 1,515.510 um.
+     - utilization check of the floorplan, first tile placement
    * - O, lesser
      - The ring node's handling of a second access was not defined.
      - lesser
@@ -115,9 +118,13 @@ scripts.
      - blocking
      - Split 0.4% tile and 2.0% top. M7 over the tiles is almost all power,
        and M8 and M9 straps are as wide as the pads and fed along their
-       length.
+       length. The static estimate of the floorplanned top gives 0.64% (VDD)
+       and 0.72% (VSS) with tiles at 1.9 W/mm2, and 0.87% at the tile's own
+       estimate of 4.6 W/mm2 (1.09% at 1.25 times the power). The tile grid
+       gives 0.17% in its own estimate. Both are estimates.
      - static IR estimate of the floorplanned mesh before the first full
-       pass, sign-off IR at both levels
+       pass (run record "IR drop estimate of the top power grid"), sign-off
+       IR at both levels, not yet run
    * - B2
      - Port buffers (about 10,600), hold buffers at the macro inputs and
        repeaters on the FIFO buses bring the top to about 32,000 placed and
@@ -126,9 +133,14 @@ scripts.
      - The size table is corrected, the queue depth is set within 8 to 32,
        the size is corrected from the first synthesis and placement, and
        the edge bands are kept until a run shows whether tile pins serve as
-       port buffers.
+       port buffers. Measured at placement: tile 26,433 instances (23,268
+       synthesized), top 69,892 with its 16 macros and 18,714 taps (16,805
+       synthesized), block 281,356, or 253,010 without taps. The top's
+       34,269 repair buffers and its taps make most of the excess over
+       224,000. ``INSTR_QUEUE_DEPTH`` is 8, the least of its range, since
+       every larger depth adds to the excess. Nothing is padded or cut.
      - first synthesis and placement counts in the run table,
-       Specification, Size estimates
+       Specification, Size
    * - B3
      - The trunk's 150 to 210 ps of wire delay is the same at SS and FF
        while the buffers' delay halves, so a top branch matched by buffers

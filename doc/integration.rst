@@ -4,13 +4,15 @@ Integration notes
 Corrientes-SDS is delivered as one hardened strip per matrix unit, with the
 top level ``sds`` and the tile ``sds_tile`` placed 8 times inside it. It sits
 between the unified buffer (west) and the 256 x 256 array (east), with its
-north end at the array's corner. The behaviour at the ports is given in the
+north end towards the array's corner. The behaviour at the ports is given in the
 Interface specification, and the design in the Specification.
 
 Views
 -----
 
-The Makefile builds every view from the signed-off databases of both levels.
+The views below are built by the Makefile from the signed-off databases of
+both levels. The flow now reaches detailed placement, and of these views only
+the tile's LEF and Liberty, which the top uses, are built so far.
 
 .. list-table::
    :header-rows: 1
@@ -53,39 +55,80 @@ views, and every FIFO timing figure is an estimate until then.
 Placement against the array and the buffer
 ------------------------------------------
 
-The strip is 120 by 1,420 um. Distances below are measured south from its
-north end.
+The strip is 120.204 by 1,515.510 um. Coordinates below are measured from its
+south-west corner, with north at the top.
 
 .. list-table::
    :header-rows: 1
 
    * - Region
-     - From (um)
-     - To (um)
+     - y (um)
      - Array side (east)
      - Buffer side (west)
    * - top logic block
-     - 0
-     - 90
-     - ``wl_*``, towards the loader
+     - 1,424.336 to 1,514.430
+     - ``wl_*`` at 1,426.3 to 1,512.4
      -
    * - macro field
-     - 100
-     - 772
+     - 750.336 to 1,422.336
      -
      -
    * - tile k (k = 0 to 7)
-     - 782 + 81k
-     - 853 + 81k
+     - 657.024 - 93.12k to 740.184 - 93.12k
      - rows 32k to 32k+31 in order, row 0 north
      - bank k's ``ub_*``
 
-Each port is directly opposite its tile's pin, so a bank or row port's wire
-inside the block is a few microns. The array's row inputs and the loader are
-the chip's to reach. The wire from the strip's east edge to a row input counts
-against the row budget outside the block, and the wire to the loader against
-the weight-load budget (see `Port timing budgets`_). All ports other than
-``ub_*``, ``row_*`` and ``wl_*`` are on the north edge.
+The tiles are 110.16 by 83.16 um at x = 4.992 um, with channels of 9.96 um
+between them. Tile 0 is at the north end of the tile field and tile 7 at
+its south end. All ports other than ``ub_*``, ``row_*`` and ``wl_*`` are on
+the north edge.
+
+Each bank and row port is placed on the die edge at the height of the tile
+pin that it joins, on M4, so a port's wire inside the block is a few
+microns. On the east edge each row has 18 pins, which run from the north in
+this order: the row's ``row_data`` bits from the least significant, then its
+``row_valid``, then its ``row_swap``. Rows follow each other in order, row 0
+first. For row r these are ``row_data[16r]`` to ``row_data[16r+15]``,
+``row_valid[r]`` and ``row_swap[r]``. The 576 pins of a tile are spread
+evenly over the tile's 81 um core on the M4 track grid, about 0.14 um apart,
+so one row takes about 2.5 um.
+
+.. list-table:: Row pins of tile k
+   :header-rows: 1
+
+   * - Pin
+     - y (um)
+   * - first, ``row_data[512k]``
+     - 739.020 - 93.12k
+   * - last, ``row_swap[32k+31]``
+     - 658.188 - 93.12k
+
+The west edge holds ``ub_req[k]``, ``ub_addr[14k]`` to ``ub_addr[14k+13]``
+and ``ub_rdata[512k]`` to ``ub_rdata[512k+511]`` over the same span, in that
+order from the north.
+
+The array's row inputs and the loader are the chip's to reach. The wire from
+the strip's east edge to a row input counts against the row budget outside
+the block, and the wire to the loader against the weight-load budget (see
+`Port timing budgets`_).
+
+Array geometry
+~~~~~~~~~~~~~~
+
+The array's row pitch and the position of its top edge are not given, and
+this is an open point for the chip. The rows leave the block between
+y = 6.3 and 739.0 um, in eight groups of 32 at a pitch of about 2.5 um with a
+gap of 12.3 um between groups (2.87 um a row on average). ``wl_*`` leaves
+the top logic block about 687 um north of row 0's first pin. If the array's
+row inputs face their ports, its top edge and the start of the loader lie
+near y = 740 um, and the 1,027 weight-load wires must run about 690 um south
+outside the block within the 500 ps budget. The Design review (finding O3) took the
+loader to start at the strip's north end, which holds only if the array
+reaches that far north of its row 0. An array whose row pitch differs from
+the ports' needs a fan-out between the strip and the array, which also
+counts against the 350 ps row budget. A move of ``wl_*`` towards the tile
+field changes the FIFO's read pipeline and the floorplan, and needs a
+review of its own.
 
 Loader property
 ---------------
@@ -130,8 +173,9 @@ Inside the block the trunk runs south along the strip centre on M7 to the
 eight tile clock pins, and a copy of a tile's path feeds the top's registers
 and the macros. Every port register is clocked within 30 ps of the mean
 arrival at SS and FF, and the port budgets below are measured from that mean.
-The insertion delay to the mean is measured at clock tree synthesis: see the
-run record. While ``test_mode`` is 1 the ring node runs on ``core_clk``.
+The insertion delay to the mean will be measured at clock tree synthesis,
+which has not been run yet. While ``test_mode`` is 1 the ring node runs on
+``core_clk``.
 
 Resets
 ------
@@ -171,7 +215,9 @@ is started by an Update-DR of MBIST_CTRL (0x8) with the start bit and a
 16-bit macro enable mask, and read through MBIST_STATUS (0x9) once done or
 refused is set. A run takes 2,560 ``core_clk`` cycles. BIST is refused unless
 the block is idle, so the chip stops instructions and DMA and lets the FIFO
-drain first.
+drain first. When a start request reaches the core, ``instr_ready`` and
+``dma_ready`` are low for one cycle while the start is decided, whether it is
+then taken or refused.
 
 Scan uses ``test_mode``, ``scan_en``, ``scan_in[31:0]`` and
 ``scan_out[31:0]``. ``test_mode`` is 1 in shift and capture and changes only
@@ -190,8 +236,13 @@ VDD and VSS alternating, one bump of each rail per 5,000 um2, over the whole
 strip. The block holds its static IR drop within 2.4% of the supply at the
 peak workload's own power, 2.0% in the top and 0.4% in the tiles, which is
 the specification's 3% at 1.25 times that power. The drop outside the bumps is
-the chip's. Each active macro is counted at 5 mW. The power and IR figures at
-the workload: measured at sign-off, see the run record.
+the chip's. Each active macro is counted at 5 mW.
+
+The power and drop figures so far are estimates. A tile draws about 42 mW at
+TT with an input activity of 0.2, or 4.6 W/mm2, and the static estimates give
+a worst drop of 0.87% in the top (1.09% at 1.25 times the power) and 0.17% in
+a tile. The power and IR checks of sign-off have not been run yet, and the
+workload's own activity will replace the assumed one there.
 
 Port timing budgets
 -------------------
@@ -249,3 +300,11 @@ port is held to 40% of the 10 ns period.
      - ``core_clk``
      - 40% of the period
      - 40% of the period
+
+Inside the block each bank and row budget is passed to the tile with 70 ps
+added, 40 ps for the band buffer and its wire and 30 ps for the offset
+between the top's and the tile's mean clock arrivals. The tile is therefore
+timed with 470 ps outside its bank port and 420 ps outside its row pins
+(Specification, Tile port budgets). At placement, with ideal clocks, the tile
+meets its budgets with +67.6 ps of setup slack and the top has no negative
+slack. Both levels still wait for the clock tree and routing.

@@ -76,10 +76,9 @@ corner end of the array. Macro q = 4g + m is
      - Range
      - Use
    * - ``INSTR_QUEUE_DEPTH``
-     - 16
+     - 8
      - 8 to 32
-     - instruction queue entries, set at first synthesis (see `Size
-       estimates`_)
+     - instruction queue entries (see `Size`_)
    * - ``CMD_PIPE_STAGES``
      - 2
      - 
@@ -234,7 +233,8 @@ Units
 Instruction queue and decode
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The queue holds ``INSTR_QUEUE_DEPTH`` instructions of 128 bits. Decode takes
+The queue holds ``INSTR_QUEUE_DEPTH`` instructions (8). An entry keeps the 46
+bits that decode uses (opcode and bits 45:4), not the whole 128. Decode takes
 one instruction a cycle at most, in order. A ``MATMUL`` goes to the command
 issue stage and a ``WEIGHT_LOAD`` goes to the sequencer's two-entry weight
 queue, so a held weight load never holds a ``MATMUL`` behind it. Illegal
@@ -324,6 +324,14 @@ refused with a status bit. While BIST owns the macros ``instr_ready`` and
 ``dma_ready`` are low, and the FIFO is empty afterwards. After a core reset a
 start request that is still high is acknowledged without a run and reported
 as refused, which ends the handshake that the reset interrupted.
+
+A start is decided in two cycles. When the synchronized request is seen the
+controller enters a claim cycle, in which ``instr_ready`` and ``dma_ready``
+are low, and in the next cycle it judges idle from internal state alone and
+starts or refuses (Interface specification, TAP and memory BIST). Judging idle
+in the request cycle itself would let a transfer accepted at that edge reach
+the start decision. That path ran from ``dma_valid`` through about ten gates
+to the BIST state registers and missed timing at the first top placement.
 
 TAP
 ~~~
@@ -429,12 +437,14 @@ against skew between instances, 5 ns in shift.
 Chains are stitched by placement after the first global placement, so each
 segment links flops that lie near each other. The 64 segments of a tile
 are equal within one flop, and the top segments make up the rest, so the
-chains' lengths agree within 1%. A chain holds about
-(8 x tile scan flops + top scan flops) / 32 flops, about 2,500 with the
-estimates below, which is a 25 us load at 100 MHz. The TAP, the reset
-synchronizers and the scan-enable stages are not scanned. ASAP7 scan flops
-have only an inverting output, so the chain definitions give each flop's
-polarity.
+chains' lengths agree within 1%. At placement a tile holds 10,241 scan flops
+in segments of 160 (one of 161) and the top 4,991 in segments of 77 and 78.
+A chain therefore holds 2,715 to 2,724 flops (0.33% apart), which is a
+27.2 us load at 100 MHz. The TAP, the reset synchronizers, the scan-enable
+stages and the BIST request synchronizer are not scanned. The first stage of
+that synchronizer takes the TAP's request on ``tck``, which stays
+asynchronous in test mode. ASAP7 scan flops have only an inverting output,
+so the chain definitions give each flop's polarity.
 
 Scan enable and launch-on-capture
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -468,68 +478,160 @@ and must read that macro's bit, and only it, in the fail mask.
 Floorplan
 ---------
 
-The die is a strip of 120 by 1,420 um (about 12:1) between the unified buffer
-on the west and the array on the east. From north to south it holds the top
-logic block, the macro field and tiles 0 to 7. The array's top-edge loader
-starts at the strip's north end, which is the array's corner.
+The die is a strip of 120.204 by 1,515.510 um (12.6:1) between the unified
+buffer on the west and the array on the east. From north to south it holds
+the top logic block, the macro field and tiles 0 to 7. The FIFO and the top
+logic are at the north end, which is the array's corner end, and ``wl_*``
+leaves the east edge of the top logic block. Where the array's top edge and
+its loader lie against the strip is still open (Integration notes, Array
+geometry).
+
+Block origins are on a grid of 0.192 um in y and 0.048 um in x, so that the
+tiles' M4 and M6 pins and the macros' M4 pins fall on the top's own tracks.
+Heights below are measured from the south edge.
 
 .. list-table:: Strip, north to south
    :header-rows: 1
 
    * - Region
-     - Size (um)
+     - y (um)
+     - Height (um)
      - Derivation
+   * - margin
+     - 1,514.430 to 1,515.510
+     - 1.080
+     - core margin, with the die height rounded up to whole rows of 0.27 um
    * - top logic block
-     - 120 x 90
-     - estimate, corrected after first placement
-   * - channel
-     - 10
+     - 1,424.336 to 1,514.430
+     - 90.094
+     - 90 um, estimate, with the rounding of the row above
+   * - gap
+     - 1,422.336 to 1,424.336
+     - 2.000
      -
    * - macro field
-     - 120 x 672
-     - 8 macros of 84 um along the strip
-   * - channel
-     - 10
-     -
-   * - tiles 0 to 7
-     - 8 of 110 x 71
-     - see below, between 5 um bands
-   * - channels between tiles
-     - 7 of 10
-     - the specification's maximum
-   * - total
-     - 1,420
-     - 90 + 10 + 672 + 10 + 8 x 71 + 7 x 10, and 1,420 / 120 = 11.8
+     - 750.336 to 1,422.336
+     - 672.000
+     - 8 macro rows of 84 um
+   * - gap
+     - 740.184 to 750.336
+     - 10.152
+     - 10 um, rounded up to the 0.192 um grid
+   * - tile field
+     - 5.184 to 740.184
+     - 735.000
+     - 8 x 83.16 + 7 x 9.96
+   * - margin
+     - 0 to 5.184
+     - 5.184
+     - 5 um on the 0.192 um grid, for the wires that turn each chain back
+       at tile 7
+
+The width is the tile's 110.16 um plus two 5 um bands, 120.16 um, rounded up
+to 2,226 sites of 0.054 um. The tiles stand at x = 4.992 um, half the
+remainder rounded down to the 0.048 um grid, so the west band is 4.992 um and
+the east band 5.052 um. The tile pitch is 83.16 + 10 = 93.16 um rounded down
+to the 0.192 um grid, 93.12 um, which leaves channels of 9.96 um, within the
+specification's 10 um.
+
+.. list-table:: Tile positions (x = 4.992 um, orientation R0)
+   :header-rows: 1
+
+   * - Tile
+     - y (um)
+     - Rows
+   * - 0
+     - 657.024 to 740.184
+     - 0 to 31
+   * - 1
+     - 563.904 to 647.064
+     - 32 to 63
+   * - 2
+     - 470.784 to 553.944
+     - 64 to 95
+   * - 3
+     - 377.664 to 460.824
+     - 96 to 127
+   * - 4
+     - 284.544 to 367.704
+     - 128 to 159
+   * - 5
+     - 191.424 to 274.584
+     - 160 to 191
+   * - 6
+     - 98.304 to 181.464
+     - 192 to 223
+   * - 7
+     - 5.184 to 88.344
+     - 224 to 255
+
+The first estimate of 120 by 1,420 um assumed a tile 71 um tall. The tile's
+height derived from its first synthesis and placement is 83.16 um, which
+adds 8 x 12.16 = 97 um to the strip.
 
 Tile size
 ~~~~~~~~~
 
-A tile's cells come to about 4,500 um2: 9,500 scan flops (``SDFHx1``,
-0.3645 um2) are 3,460 um2, 9,500 inverters 415 um2, and the rest, with
-clock tree, hold buffers, lockup latches and taps, about 600 um2. At 58%
-utilization the core is 4,500 / 0.58 = 7,760 um2. The tile spans the strip
-less a band of 5 um on each side, 110 um, so it is 7,760 / 110 = 70.5 um
-tall, rounded to 71 um (263 rows of 0.27 um). The skew flops toggle every
-cycle in these 7,800 um2, and clock load, hold on the shift registers and IR
-drop all meet there.
+The tile is 110.16 by 83.16 um. Its width is the strip less the two bands,
+about 110 um. The core is 2,000 sites of 0.054 um (108.0 um) inside a
+1.08 um ring that keeps cells clear of the edge pins, so the die is
+108.0 + 2 x 1.08 = 110.16 um wide. The height follows from the cell area at
+the specification's 58% after routing.
+
+.. list-table:: Tile area
+   :header-rows: 1
+
+   * - Item
+     - Area (um2)
+   * - synthesized cells (23,268)
+     - 3,768.6
+   * - scan swap, 10,241 x (0.3645 - 0.2916) for ``SDFHx1`` in place of
+       ``DFFHQNx1``
+     - +746.6
+   * - 64 lockup latches (``DLLx1``)
+     - +14.0
+   * - port buffers, scan-enable tree and timing repair
+     - +152
+   * - 1,204 taps and end caps
+     - +35.1
+   * - placed, 53.9% of the 8,748 um2 core
+     - 4,716.6
+   * - reserve for the clock tree, hold buffers and repair, 4% of the core
+     - +350
+   * - routed, estimate
+     - about 5,067
+
+The core height is 5,067 / 0.58 / 108 = 80.9 um, rounded up to 300 rows of
+0.27 um (81.0 um). With the ring the die is 83.16 um tall. The core is then
+108.0 x 81.0 = 8,748 um2, 57.9% full with the reserve. The earlier estimate
+of 110 by 71 um left out the scan swap, the port buffers and the taps. The
+skew flops toggle every cycle in these 9,161 um2, and clock load, hold on the
+shift registers and IR drop all meet there.
 
 Macro field
 ~~~~~~~~~~~
 
 ``fakeram7_256x256`` is 33.25 by 84 um with its signal pins on one long edge.
 Two columns of eight are placed with the 84 um side along the strip. The west
-column is mirrored so that both pin edges face a centre channel of
-120 - 2 x 33.25 - 2 x 1.75 = 50 um, which holds the group select, the read and
-write pipelines, the hold buffers at the macro inputs and the clock trunk
-buffers. Group g takes macro rows 2g and 2g+1, group 0 nearest the top logic.
+column (x = 1.080 um) is mirrored so that both pin edges face a centre channel
+of 120.204 - 2 x 33.25 - 2 x 1.08 = 51.544 um, which holds the group select,
+the read and write pipelines, the hold buffers at the macro inputs and the
+clock trunk buffers. The east column stands at x = 85.874 um. Macro row r
+(r = 0 to 7, row 0 to the north) is at y = 750.336 + 84(7 - r) um, and group
+g takes rows 2g and 2g+1, so group 0 is nearest the top logic. Macros m = 0
+and 2 of each group are in the west column and m = 1 and 3 in the east
+column, which keeps bits 255:0 of every DMA half line west of the channel and
+bits 511:256 east of it.
 
 Bands and pins
 ~~~~~~~~~~~~~~
 
-The 5 um bands on the west and east edges hold the top's buffers for the bank
-and row ports, 527 + 576 per tile and 8,824 in all. They let each port sit
-directly opposite its tile's pin. They are kept until a sign-off run shows
-whether a tile pin at the die edge can serve as its port's buffer.
+The bands on the west and east edges hold the top's buffers for the bank and
+row ports, 527 + 576 per tile and 8,824 in all. Each bank and row port is
+placed on the die edge level with the tile pin that it joins, on that pin's
+layer, so the rows stay in order and each bank sits opposite its tile. The
+bands are kept until a sign-off run shows whether a tile pin at the die edge
+can serve as its port's buffer.
 
 .. list-table::
    :header-rows: 1
@@ -541,24 +643,27 @@ whether a tile pin at the die edge can serve as its port's buffer.
    * - ``ub_*`` of bank k
      - west, opposite tile k
      - 527
-     - 51 um of the tile's 71 um at two M4 tracks (96 nm) a pin
+     - 51 um of the tile core's 81 um at two M4 tracks (96 nm) a pin
    * - ``row_*`` of rows 32k to 32k+31
      - east, opposite tile k, row order, row 0 north
      - 576
-     - 55 um of 71 um at two M4 tracks a pin
+     - 55 um of 81 um at two M4 tracks a pin
    * - ``wl_*``
      - east edge of the top logic block, towards the loader
      - 1,027
-     - 98.6 um on M4 alone exceeds the 90 um edge, so 514 go on M4 (49 um)
-       and 513 on M6 (66 um)
+     - 98.6 um on M4 alone exceeds the 86 um of edge, so the pins alternate
+       between M4 and M6 in bit order from the north, 514 and 513
    * - all others
      - north
      - 793
-     - 76 um of the 110 um between the bands at two M5 tracks a pin
+     - 76 um of the 116 um edge at two M5 tracks a pin
 
-The tile's own pins follow the same sides: bank port west, rows east in order
-with row 0 north, command input, clock, reset and scan-enable north, and
-command output south. Scan segments pass through north and south.
+The tile's own pins follow the same sides. The bank port is on the west edge
+(``ub_req``, ``ub_addr``, then ``ub_rdata``, from the north). The rows are on
+the east edge, each row's ``row_data`` bits from the least significant,
+then its ``row_valid`` and ``row_swap``, row 0 to the north. Command input,
+clock, reset and scan enable are on the north edge, command output on the
+south edge, and the scan segments pass through north and south.
 
 Layers
 ~~~~~~
@@ -571,7 +676,7 @@ Layers
      - Power
    * - tile
      - M1 to M6
-     - pins on M6
+     - M5 straps at 1.8 um pitch, M6 straps at 2.7 um pitch with the pins
    * - top
      - M1 to M7
      - M7, M8 and M9 mesh, M5 straps over the macros
@@ -633,12 +738,38 @@ uses. The drops of the two levels add, so the limit is shared out.
      - 2.4%
      - 16.8 mV
 
-The top's share is the hard one. Tiles run at about 1.5 to 1.9 W/mm2, so the
-5,000 um2 served by one VDD bump draws 7.5 to 9.5 mW, or 10.7 to 13.6 mA at
-0.7 V. For 14 mV the mesh from a bump to the farthest point it serves must
-then be at most about 1.0 ohm effective. Wide M8 and M9 straps and M7 given
-over to power serve this, and a static IR estimate of the floorplanned mesh
-with this bump map confirms it before the first full pass.
+The top's share was planned for tiles at 1.5 to 1.9 W/mm2. The tile's own
+estimate is higher, about 42 mW a tile at TT with an input activity of 0.2
+after a trial clock tree, or 4.6 W/mm2 over its 9,161 um2. At that density the
+5,000 um2 served by one VDD bump draws about 23 mW, or 33 mA at 0.7 V, so for
+14 mV the mesh from a bump to the farthest point it serves must be at most
+about 0.4 ohm effective. The top grid has an M9 strap of 16 by 46 um under
+each bump, M8 straps 2.0 um wide at a 6.0 um pitch over the whole die, and M7
+straps 0.544 um wide at a 1.28 um pitch over the tiles and a 5.12 um pitch
+elsewhere.
+
+Both shares have been checked by static estimates only, before placement of
+the top's cells and without the workload's activity, so the figures below
+are estimates.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Share
+     - Estimated worst drop at 4.6 W/mm2 in the tiles
+   * - top
+     - 2.0%
+     - 0.87% (1.09% at 1.25 times the power)
+   * - tile
+     - 0.4%
+     - 0.17%
+
+The tile first had straps at pitches like the kit's stock grid (5.4 um on M5
+and M6), which gave 1.18% in the same estimate, three times its share. The
+straps now in the tile (1.8 um on M5, 2.7 um on M6) bring it to 0.17%. The top's estimate and
+its assumptions are in the run record "IR drop estimate of the top power
+grid".
 
 The peak workload has one read group (four macros) and one write pair active.
 The power analysis counts every macro at 5 mW on top of its Liberty power,
@@ -689,40 +820,115 @@ The command path keeps one register stage for at most 400 um of wire. The
 FIFO read and the scan-enable path are the long ones, and the first routed run
 replaces these estimates.
 
-Size estimates
---------------
+At placement, with ideal clocks at SS, 5% on-chip variation and 30 ps of
+uncertainty, the tile has +67.6 ps of setup slack in ``func`` and
+``capture`` (on the scan output ports), +4,567.6 ps in ``shift`` and +14.0 ps
+of hold slack. The top has no negative setup slack in any mode, and its least
+hold slack is +15.3 ps. Neither level has a clock tree or routing yet.
 
-The sizes below are estimates. They are corrected from the counts of the
-first synthesis and placement, and nothing is padded or cut to meet the
-specification's size.
+Tile port budgets
+~~~~~~~~~~~~~~~~~
+
+The tile is timed on its own against the delays below, measured at its ports
+from the tile's mean clock arrival. Each budget gives the tile's part of a
+top-level path to the world outside the tile. The 30 ps offset in several
+derivations allows for the top's and a tile's mean arrivals to differ by as
+much as the 30 ps that a port register may lie from the mean (see
+`Clocking`_). The inside of a tile keeps 970 ps less the budget.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Ports
+     - Input (ps)
+     - Output (ps)
+     - Derivation
+   * - ``ub_rdata``, and ``ub_req``, ``ub_addr``
+     - 470
+     - 470
+     - 400 outside the block, 40 for the band buffer and its wire, 30 offset
+   * - ``row_data``, ``row_valid``, ``row_swap``
+     -
+     - 420
+     - 350 outside the block, 40 for the band buffer and its wire, 30 offset
+   * - ``cmd_in_*``, ``cmd_out_*``
+     - 525
+     - 525
+     - tile to tile, below
+   * - ``rst_in``, ``scan_en_in``
+     - 700
+     -
+     - the top's last stages drive them over up to 1.3 mm, and the tile
+       keeps 270 ps
+   * - ``scan_down_in``, ``scan_up_in``, and ``scan_down_out``,
+       ``scan_up_out``
+     - 750
+     - 300
+     - tile to tile through a lockup latch, below
+
+A command leaves a register in tile k and is taken by a register in tile
+k+1. With 970 - 525 = 445 ps inside each tile, 10 ps of wire across the
+channel and 30 ps of offset at each tile, the path needs
+(970 - out) + (970 - in) + 10 + 60 <= 970, so the two budgets must add to at
+least 1,040 ps. They add to 1,050.
+
+A scan segment leaves its tile through a lockup latch that opens on the
+falling edge, 500 ps into the cycle. The output side keeps
+970 - 300 - 500 = 170 ps for the latch and the output buffer, and the input
+side 970 - 750 = 220 ps to the first scan flop. The budgets again add to
+1,050 ps. In ``shift`` the period is 10 ns and these paths have ample slack.
+
+Size
+----
+
+The sizes below count instances as placed, before the clock tree and
+routing. They were first planned as estimates and are now measured at the
+first synthesis and placement of each level. Nothing is padded and no
+function is cut to meet the specification's size.
 
 .. list-table::
    :header-rows: 1
 
    * - Level
-     - Synthesized (estimate)
-     - Placed (estimate)
-     - Measured
+     - Synthesized, planned
+     - Synthesized, measured
+     - Placed, planned
+     - Placed, measured
    * - tile
-     - about 21,000: 9,500 flops, 9,500 inverters, 2,000 other, about
-       4,500 um2
-     - about 26,000 with clock tree, hold buffers and lockup latches
-     - measured at first synthesis and placement: see the run record
+     - about 21,000 (9,500 flops)
+     - 23,268 (10,243 registers, 1 clock gate)
+     - about 26,000
+     - 26,433 (25,229 cells, 1,204 taps and end caps)
    * - top
-     - about 16,000 at the default queue depth
-     - about 32,000 with 10,600 port buffers, hold buffers at the macro
-       inputs and repeaters on the FIFO buses
-     - measured at first synthesis and placement: see the run record
+     - about 16,000 at a queue depth of 16
+     - 18,065 at depth 16, 16,805 at depth 8 (5,072 registers, 5 clock
+       gates)
+     - about 32,000
+     - 69,892 (51,162 cells, 16 macros, 18,714 taps)
    * - block
-     - 
-     - 8 x 26,000 + 32,000 = 240,000 and 16 macros
-     - measured at first placement: see the run record
+     -
+     -
+     - 8 x 26,000 + 32,000 = 240,000
+     - 8 x 26,433 + 69,892 = 281,356 (253,010 without taps)
 
-Every top port bit other than the three clocks gets a buffer, 10,641 in all.
-The placed estimate is 7% over the specification's 224,000.
-``INSTR_QUEUE_DEPTH`` holds 128 flops an entry, so its range of 8 to 32 moves
-the total by about 3,000, and it is set at first synthesis to the depth whose
-placed total comes nearest 224,000.
+The placed total is 26% over the specification's estimate of about 224,000.
+Most of the excess is in the top: 34,269 timing-repair buffers against the
+plan's 10,600 port buffers and repeaters, and 18,714 taps in the rows of the
+bands and channels. Of the repair buffers about 10,500 are port buffers and
+most of the rest are repeaters on the FIFO buses across the macro field. The
+tile is 2% over its plan. Of its 10,243 registers the skew holds 8,514
+(7,936 delay stages, 512 row output registers and 66 in the valid and swap
+lines), and the conversion, input register, command queue and bank reader
+hold 1,720.
+
+``INSTR_QUEUE_DEPTH`` is set to 8, the least of its range. Each entry holds
+46 bits and costs about 160 synthesized cells (18,065 - 16,805 = 1,260 for 8
+entries), so every larger depth moves the total further from 224,000.
+
+The counts are taken before clock tree synthesis, hold repair and routing,
+which will add cells at both levels. The share of SLVT cells is 0.2% in the
+tile's synthesis and 0.0% once placed, and 6.5% in the top's synthesis,
+against the specification's 28%.
 
 Verification
 ------------
@@ -784,9 +990,11 @@ The weight-FIFO ordering is model-checked in Murphi before the sequencer's
 RTL: DMA writes, group conflicts, loads, swaps, claims and the shadow-weight
 guard, at the smallest size at which requests collide. It checks ownership of
 each line and of the shadow registers, data order and freedom from deadlock.
-``make model`` runs it outside CI. Its findings, the decisions taken for it
-and what it leaves out are recorded at its first run: see the run record.
-Each counterexample becomes a bench case.
+``make model`` runs it outside CI. The models, their size, what they leave
+out and their results are described in the Weight-FIFO ordering model check.
+The decisions that the models had to take are now rules of the Interface
+specification (Instructions, Weight FIFO and Weight loads). Each
+counterexample is kept as a directed case for the testbench.
 
 The project's own scripts cover what the sign-off command does not measure:
 

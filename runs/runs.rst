@@ -1,0 +1,166 @@
+Runs
+====
+
+Every run that decided something is listed here, with its record where it
+has one. Timing is at SS with 5% on-chip variation and 30 ps setup
+uncertainty. No run has reached clock tree synthesis or routing yet, so the
+overflow and DRC columns stay empty and every timing figure is with ideal
+clocks. Synthesis rows give no timing, because it is judged at placement.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 8 20 7 8 7 7 6 13 8
+
+   * - Run
+     - Commit
+     - Stage reached
+     - WNS (ps)
+     - TNS (ps)
+     - Hold (ps)
+     - Overflow
+     - DRC
+     - Area (um2)
+     - Record
+   * - tile synthesis
+     - 2e879b3
+     - synthesis, 23,268 cells, 10,243 registers
+     -
+     -
+     -
+     -
+     -
+     - 3,768.6
+     - Tile first synthesis and placement
+   * - tile placement
+     - 2e879b3
+     - detailed placement, 26,433 instances, targets met
+     - +67.6
+     - 0
+     - +14.0
+     -
+     -
+     - 4,716.6 (53.9%)
+     - Tile first synthesis and placement
+   * - tile equivalence
+     - 2e879b3
+     - placed netlist against the RTL, equivalent
+     -
+     -
+     -
+     -
+     -
+     -
+     -
+   * - tile power and grid estimate
+     - 2026-12-23
+     - trial clock tree, 42 mW at TT, static drop 0.17% (estimate)
+     -
+     -
+     -
+     -
+     -
+     -
+     - Tile first synthesis and placement
+   * - ring clock mux
+     - 164e876
+     - top synthesis, mux built from kit cells
+     -
+     -
+     -
+     -
+     -
+     -
+     - Ring clock mux
+   * - top synthesis, depth 16
+     - e21c426
+     - synthesis, 18,065 cells, 5,457 registers
+     -
+     -
+     -
+     -
+     -
+     -
+     - Top first placement and the BIST claim cycle
+   * - top first placement
+     - e21c426
+     - detailed placement, failed ``func`` and ``capture``
+     - -34.9
+     - -254.7
+     - +19.2
+     -
+     -
+     -
+     - Top first placement and the BIST claim cycle
+   * - top IR estimate
+     - e21c426
+     - power grid, 0.87% worst drop (estimate)
+     -
+     -
+     -
+     -
+     -
+     -
+     - IR drop estimate of the top power grid
+   * - top synthesis, depth 8
+     - dad1ba8
+     - synthesis, 16,805 cells, 5,072 registers
+     -
+     -
+     -
+     -
+     -
+     -
+     - Top first placement and the BIST claim cycle
+   * - top placement
+     - dad1ba8
+     - detailed placement, 69,900 instances
+     - 0
+     - 0
+     - +15.3
+     -
+     -
+     - 124,687 (70%)
+     - Top first placement and the BIST claim cycle
+   * - early sign-off
+     - 2e879b3, e21c426
+     - placed DEF of both levels, SIGNOFF PARTIAL with every check run passed
+     -
+     -
+     -
+     -
+     -
+     -
+     -
+   * - sign-off lock, design and bench
+     - 2026-12-23
+     - pass at both levels, ``row_elements_per_cycle`` 256
+     -
+     -
+     -
+     -
+     -
+     -
+     - Mutants so far
+   * - tile mutants
+     - 2026-12-23
+     - pass, 27 of 30 caught
+     -
+     -
+     -
+     -
+     -
+     -
+     - Mutants so far
+   * - top mutants
+     - 2026-12-23
+     - fail, 25 of 30 caught (needs 85%)
+     -
+     -
+     -
+     -
+     -
+     -
+     - Mutants so far
+
+The tile's area is its placed cell area in a core of 8,748 um2. The top's is
+the placed area of its cells, macros and tiles, 70% of its core.
