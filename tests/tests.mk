@@ -110,3 +110,182 @@ chains-bad: $(CHAINS_NETLIST) $(CHAINS_DEFINITION)
 	@if ( $(call chains_simulate,$(CHAINS_BAD)/tie_se) ); then \
 	    echo "chains-bad: the simulation passed a flop with SE tied low"; exit 1; fi
 	@echo "chains-bad: failed on both bad netlists as it must"
+
+# final netlists for the checks below, the placed ones until the routed ones exist
+FINAL_TOP_NETLIST ?= $(BUILD)/sds/9_detail_place.v
+FINAL_TILE_NETLIST ?= $(BUILD)/sds_tile/8_detail_place.v
+CHECKS := $(BUILD)/checks
+CHECK_TIME_LIMIT := 1800
+
+# Cell models exist for the regular threshold flavour only, so a run-time copy
+# of each netlist names the regular cell in place of the low and super-low ones.
+# $(call regular_copy,NETLIST,COPY)
+regular_copy = test -s $(1) || { echo "no netlist $(1)"; exit 1; }; \
+    mkdir -p $(dir $(2)) && sed -E 's/_ASAP7_75t_(L|SL)\b/_ASAP7_75t_R/g' $(1) > $(2)
+
+# $(call netlist_list,WORK,BENCH)
+netlist_list = { \
+    echo "$(abspath $(2))"; \
+    echo "$(abspath $(TEST_MACRO_MODEL))"; \
+    echo "$(abspath $(1)/top.v)"; \
+    echo "$(abspath $(1)/tile.v)"; \
+    printf -- '-v %s\n' $(TEST_CELL_MODELS); \
+    } > $(1)/run.f
+
+# memory BIST through the TAP on the final netlists, with one macro stuck
+BIST := $(CHECKS)/bist
+BIST_STUCK_MACRO ?= 6
+BIST_STUCK_BIT ?= 37
+
+# $(call bist_simulate,WORK,TOP_NETLIST)
+bist_simulate = $(call regular_copy,$(2),$(1)/top.v); \
+    $(call regular_copy,$(FINAL_TILE_NETLIST),$(1)/tile.v); \
+    $(call netlist_list,$(1),tests/bist/bist_tb.sv); \
+    status=0; \
+    timeout $(CHECK_TIME_LIMIT) $(call simulate,$(1)/run.f,bist_tb,$(1)/bist.log,+stuck_macro=$(BIST_STUCK_MACRO) +stuck_bit=$(BIST_STUCK_BIT)) || status=$$?; \
+    tclsh tests/bist/check.tcl $(1)/bist.log $$status $(BIST_STUCK_MACRO)
+
+.PHONY: bist
+bist:
+	$(need_simulator)
+	@rm -rf $(BIST) && mkdir -p $(BIST)
+	@start=$$(date +%s); \
+	$(call bist_simulate,$(BIST),$(FINAL_TOP_NETLIST)); \
+	echo "bist: $$(( $$(date +%s) - start )) s"
+
+# two macros that trade places in the netlist must fail, because the mask
+# then names the other one
+BIST_BAD := $(CHECKS)/bist_bad
+
+.PHONY: bist-bad
+bist-bad:
+	$(need_simulator)
+	@rm -rf $(BIST_BAD) && mkdir -p $(BIST_BAD)
+	@tclsh tests/cases/bist_swap_macros.tcl $(FINAL_TOP_NETLIST) $(BIST_STUCK_MACRO) $(BIST_BAD)/swapped.v
+	@if ( $(call bist_simulate,$(BIST_BAD),$(BIST_BAD)/swapped.v) ); then \
+	    echo "bist-bad: the check passed two swapped macros"; exit 1; fi
+	@grep -q '^BIST FAIL fail mask' $(BIST_BAD)/bist.log \
+	    || { echo "bist-bad: the check failed, but not on the fail mask"; exit 1; }
+	@echo "bist-bad: failed on two swapped macros as it must"
+
+# launch-on-capture of one pattern through the pipelined scan enable
+CAPTURE := $(CHECKS)/capture
+FINAL_TOP_CHAINS ?= $(BUILD)/sds/scan_chains_top.txt
+FINAL_TILE_CHAINS ?= $(BUILD)/sds_tile/scan_chains.txt
+
+# $(call capture_simulate,WORK,TOP_NETLIST)
+capture_simulate = tclsh tests/capture/generate.tcl $(FINAL_TOP_CHAINS) $(FINAL_TILE_CHAINS) $(1) && \
+    $(call regular_copy,$(2),$(1)/top.v) && \
+    $(call regular_copy,$(FINAL_TILE_NETLIST),$(1)/tile.v) && \
+    $(call netlist_list,$(1),tests/capture/capture_tb.sv) && \
+    echo "+incdir+$(abspath $(1))" >> $(1)/run.f && \
+    status=0; \
+    timeout $(CHECK_TIME_LIMIT) $(call simulate,$(1)/run.f,capture_tb,$(1)/capture.log) || status=$$?; \
+    tclsh tests/capture/check.tcl $(1)/capture.log $$status
+
+.PHONY: capture
+capture:
+	$(need_simulator)
+	@rm -rf $(CAPTURE) && mkdir -p $(CAPTURE)
+	@start=$$(date +%s); \
+	$(call capture_simulate,$(CAPTURE),$(FINAL_TOP_NETLIST)); \
+	echo "capture: $$(( $$(date +%s) - start )) s"
+
+# one tile whose scan enable arrives a cycle late captures again in the first
+# unload pulse, as a second stage that misses the capture edge would, and
+# must fail
+CAPTURE_BAD := $(CHECKS)/capture_bad
+CAPTURE_BAD_TILE := 3
+
+.PHONY: capture-bad
+capture-bad:
+	$(need_simulator)
+	@rm -rf $(CAPTURE_BAD) && mkdir -p $(CAPTURE_BAD)
+	@tclsh tests/cases/capture_late_enable.tcl $(FINAL_TOP_NETLIST) $(CAPTURE_BAD_TILE) $(CAPTURE_BAD)/late.v
+	@if ( $(call capture_simulate,$(CAPTURE_BAD),$(CAPTURE_BAD)/late.v) ); then \
+	    echo "capture-bad: the check passed a late scan enable"; exit 1; fi
+	@grep -q '^CAPTURE tile $(CAPTURE_BAD_TILE) .* fail$$' $(CAPTURE_BAD)/capture.log \
+	    || { echo "capture-bad: tile $(CAPTURE_BAD_TILE) did not fail"; exit 1; }
+	@echo "capture-bad: failed on a late scan enable in tile $(CAPTURE_BAD_TILE) as it must"
+
+# flat timing of the top with all eight tiles, every mode at both corners
+# Parasitics are none until sign-off has extracted both levels, and the check
+# fails while they are missing.
+FLAT := $(CHECKS)/flat
+FLAT_MODES := func shift capture bist
+FLAT_CORNERS := SS FF
+FLAT_SKEW_LIMIT_PS := 30
+FINAL_TOP_SPEF_SS ?= none
+FINAL_TOP_SPEF_FF ?= none
+FINAL_TILE_SPEF_SS ?= none
+FINAL_TILE_SPEF_FF ?= none
+
+.PHONY: flat-timing
+flat-timing: PNR_THREADS := 4
+flat-timing:
+	@rm -rf $(FLAT) && mkdir -p $(FLAT)
+	@start=$$(date +%s); \
+	for corner in $(FLAT_CORNERS); do \
+	    top_spef=$$(case $$corner in SS) echo $(FINAL_TOP_SPEF_SS);; FF) echo $(FINAL_TOP_SPEF_FF);; esac); \
+	    tile_spef=$$(case $$corner in SS) echo $(FINAL_TILE_SPEF_SS);; FF) echo $(FINAL_TILE_SPEF_FF);; esac); \
+	    for mode in $(FLAT_MODES); do \
+	        $(call place_route,scripts/flat_timing.tcl,$(FLAT),$(FLAT)/$${mode}_$$corner.log,FLAT_MODE=$$mode FLAT_CORNER=$$corner \
+	            FLAT_TOP_NETLIST=$(FINAL_TOP_NETLIST) FLAT_TILE_NETLIST=$(FINAL_TILE_NETLIST) \
+	            FLAT_TOP_SPEF=$$top_spef FLAT_TILE_SPEF=$$tile_spef FLAT_REPORT=$(FLAT)/$${mode}_$$corner.rpt); \
+	    done; \
+	done; \
+	echo "flat timing: $$(( $$(date +%s) - start )) s"
+	@tclsh scripts/flat_timing_check.tcl $(FLAT_SKEW_LIMIT_PS) $(foreach corner,$(FLAT_CORNERS),$(foreach mode,$(FLAT_MODES),$(FLAT)/$(mode)_$(corner).rpt))
+
+# a report that lost its hold line must fail the summary
+.PHONY: flat-timing-bad
+flat-timing-bad:
+	@test -s $(FLAT)/func_SS.rpt || { echo "flat-timing-bad: run make flat-timing first"; exit 1; }
+	@mkdir -p $(CHECKS)/flat_bad
+	@grep -v '^hold worst' $(FLAT)/func_SS.rpt > $(CHECKS)/flat_bad/func_SS.rpt
+	@if tclsh scripts/flat_timing_check.tcl 1000 $(CHECKS)/flat_bad/func_SS.rpt > $(CHECKS)/flat_bad/check.log; then \
+	    echo "flat-timing-bad: the summary passed a report without hold"; exit 1; fi
+	@grep -q 'no hold line' $(CHECKS)/flat_bad/check.log || { cat $(CHECKS)/flat_bad/check.log; exit 1; }
+	@echo "flat-timing-bad: failed on a report without its hold line as it must"
+
+# targets that the sign-off command does not measure, on the final layouts
+FINAL_TOP_DEF ?= $(BUILD)/sds/9_detail_place.def
+FINAL_TILE_DEF ?= $(BUILD)/sds_tile/8_detail_place.def
+FINAL_TILE_LEF ?= $(BUILD)/sds/views/sds_tile.lef
+FINAL_TOP_SIGNOFF ?= $(BUILD)/signoff/sds/report.json
+FINAL_TILE_SIGNOFF ?= $(BUILD)/signoff/sds_tile/report.json
+
+# $(call final_targets,TOP_DEF,LOG)
+final_targets = env CHECK_TOP_DEF=$(1) CHECK_TILE_DEF=$(FINAL_TILE_DEF) CHECK_TILE_LEF=$(FINAL_TILE_LEF) \
+    CHECK_TOP_SIGNOFF=$(FINAL_TOP_SIGNOFF) CHECK_TILE_SIGNOFF=$(FINAL_TILE_SIGNOFF) \
+    openroad -no_splash -exit -threads 4 scripts/check_final_targets.tcl > $(2) 2>&1 || status=$$?; \
+    grep -v '^\[\(INFO\|WARNING\)' $(2); exit $${status:-0}
+
+.PHONY: final-targets
+final-targets:
+	@mkdir -p $(CHECKS)/targets
+	@$(call final_targets,$(FINAL_TOP_DEF),$(CHECKS)/targets/targets.log)
+
+# tile 7 moved 6 um south must fail on its channel
+.PHONY: final-targets-bad
+final-targets-bad:
+	@mkdir -p $(CHECKS)/targets_bad
+	@tclsh tests/cases/targets_move_tile.tcl $(FINAL_TOP_DEF) 7 -6 $(CHECKS)/targets_bad/moved.def
+	@if ( $(call final_targets,$(CHECKS)/targets_bad/moved.def,$(CHECKS)/targets_bad/targets.log) ); then \
+	    echo "final-targets-bad: the check passed a wide channel"; exit 1; fi
+	@grep -q '^FAIL channel of .* and g_tile.7' $(CHECKS)/targets_bad/targets.log \
+	    || { echo "final-targets-bad: the check failed, but not on the channel"; exit 1; }
+	@echo "final-targets-bad: failed on a wide channel as it must"
+
+# four-state reset check on the final netlists
+FOURSTATE_FINAL := $(CHECKS)/fourstate
+
+.PHONY: fourstate-final
+fourstate-final:
+	$(need_simulator)
+	@rm -rf $(FOURSTATE_FINAL) && mkdir -p $(FOURSTATE_FINAL)
+	@$(call regular_copy,$(FINAL_TOP_NETLIST),$(FOURSTATE_FINAL)/top.v)
+	@$(call regular_copy,$(FINAL_TILE_NETLIST),$(FOURSTATE_FINAL)/tile.v)
+	@printf '%s\n' $(abspath $(FOURSTATE_FINAL)/top.v $(FOURSTATE_FINAL)/tile.v) > $(FOURSTATE_FINAL)/netlist.f
+	@$(call fourstate_list,$(FOURSTATE_FINAL)/netlist.f,netlist,$(FOURSTATE_FINAL))
+	@$(call fourstate_cases,netlist,$(FOURSTATE_FINAL))
