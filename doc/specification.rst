@@ -467,6 +467,15 @@ outputs, not at the port, and the path from the first stage to every
 ``scan_en_q`` is timed at 1.0 ns (see `Timing budgets at SS`_). The path is
 routed as a buffered tree down the strip centre.
 
+The top's reset pipeline stages (``rst_pipe_q``) are scan flops, while each
+tile's own reset stage (``rst_q``) is not. At the launch edge every tile's
+``rst_q`` therefore takes the bit that was shifted into the last top stage, so
+a pattern must load 0 into ``rst_pipe_q[1]``, or the tiles' control
+registers are reset during the capture. The launch-on-capture simulation
+loads its pattern so. Keeping the reset pipeline out of the chains would
+remove this rule from pattern generation, and is left for the next change of
+the scan configuration.
+
 Memory BIST
 ~~~~~~~~~~~
 
