@@ -60,7 +60,8 @@
       "+test=reset_core +seed=18",
       "+test=reset_ring +seed=19",
       "+test=reset_tap_all +seed=20",
-      "+test=dma +seed=21"
+      "+test=dma +seed=21",
+      "+test=bist_zero +seed=22 +stuck_macro=1 +stuck_bit=213 +stuck_word=151 +stuck_words=3 +stuck_value=0"
     ],
     "timescale": "1ns/1ps"
   },

@@ -29,6 +29,10 @@ Clocks and resets
      - TAP controller and its data registers
 
 The three clocks are asynchronous to each other. Every reset is active low.
+``test_mode`` changes only while ``core_clk`` and ``ring_clk`` are stopped
+low and ``ring_rst_n`` is asserted, because the ring clock mux would
+otherwise pass a short pulse to the ring node. While ``test_mode`` is 1 every
+count of ``ring_clk`` cycles in this document counts ``core_clk`` cycles.
 
 .. list-table::
    :header-rows: 1
