@@ -1,0 +1,30 @@
+# steps of the layout flow that need the router's own commands or options
+# The flow's stage scripts call these procs, so that another router needs a
+# new copy of this file alone.
+
+# clock tree with a bound on skew
+proc build_clock_tree {max_skew args} {
+    clock_tree_synthesis {*}$args -max_skew $max_skew
+}
+
+# crowded places from a trial route without timing, worst first
+proc report_crowding {report} {
+    check_routability -report_file $report
+}
+
+# hold repair on extracted wires, with the touched nets routed again
+proc repair_routed_hold {rules hold_margin} {
+    set_extraction_rules_file $rules
+    repair_routed_timing -hold_margin $hold_margin -skip_design
+}
+
+# violations of the routed database, without routing
+proc count_route_violations {report} {
+    detailed_route -check_only -output_drc $report
+}
+
+# extraction for timing with the kit's rules
+proc extract_for_timing {rules} {
+    set_extraction_rules_file $rules
+    extract_parasitics -for_timing
+}
