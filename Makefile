@@ -17,6 +17,8 @@ STAMP := scripts/stamp.sh
 help:
 	@echo "make ci             every check that continuous integration runs"
 	@echo "make tile           tile flow through detailed placement"
+	@echo "make tile-views     routed tile, its GDS and its hand-off views"
+	@echo "make tile-signoff   whole sign-off run of the routed tile"
 	@echo "make ci-tile        tile flow, flow checks, equivalence, early sign-off and target check"
 	@echo "make tile-timing    placed timing of the tile in every mode"
 	@echo "make top            top flow through detailed placement, on the tile's views"
@@ -75,7 +77,7 @@ $(TILE)/scan_chains.txt: $(TILE)/7_scan_stitch.odb
 
 # clock tree to GDS
 # these stages time the slow and fast corners together
-TILE_ROUTE_FLOW := $(TILE_FLOW) flow/sds_tile/corners.tcl
+TILE_ROUTE_FLOW := $(TILE_FLOW) flow/sds_tile/back_end.tcl tools/layout_hooks.tcl
 TILE_FINAL := $(TILE)/13_final
 
 define tile_route_stage
@@ -95,10 +97,53 @@ $(eval $(call tile_route_stage,11_detail_route,$(TILE)/10_global_route.odb))
 $(eval $(call tile_route_stage,12_fill,$(TILE)/11_detail_route.odb))
 $(eval $(call tile_route_stage,13_final,$(TILE)/12_fill.odb))
 
-$(TILE_FINAL).def $(TILE_FINAL).v: $(TILE_FINAL).odb
+$(TILE)/final.def $(TILE)/final.v $(TILE)/final.spef: $(TILE_FINAL).odb
 
-.PHONY: tile-route
+# GDS with the kit's cell layouts
+KIT_VIEWS := $(FLOW_HOME)/platforms/asap7
+KIT_FLAVOURS := L R SL
+KIT_LEFS := $(KIT_VIEWS)/lef/asap7_tech_1x_201209.lef \
+    $(foreach flavour,$(KIT_FLAVOURS),$(KIT_VIEWS)/lef/asap7sc7p5t_28_$(flavour)_1x_220121a.lef)
+KIT_GDS := $(foreach flavour,$(KIT_FLAVOURS),$(KIT_VIEWS)/gds/asap7sc7p5t_28_$(flavour)_220121a.gds)
+KIT_LAYERS := $(KIT_VIEWS)/KLayout/asap7.lyt
+
+$(TILE)/final.gds: $(TILE)/final.def scripts/merge_gds.py
+	@echo "GDS: sds_tile"
+	@klayout -zz -r scripts/merge_gds.py -rd def=$(TILE)/final.def -rd lefs="$(KIT_LEFS)" \
+	    -rd cells="$(KIT_GDS)" -rd tech=$(KIT_LAYERS) -rd out=$@ > $(TILE)/logs/gds.log 2>&1 \
+	    || { tail -5 $(TILE)/logs/gds.log; exit 1; }
+
+# hand-off views
+# The abstract and one timing model per corner come from the routed tile,
+# each corner in a session of its own.
+TILE_VIEWS := $(TILE)/views
+TILE_VIEW_INPUTS := $(TILE_FINAL).odb $(TILE)/final.spef flow/sds_tile/views.tcl $(TILE_ROUTE_FLOW)
+
+define tile_view
+$(TILE_VIEWS)/$(1).stamp: $(TILE_FINAL).odb FORCE
+	@STAMP_TEXT='$$(PNR_SETTINGS) $(2)' $$(STAMP) $$@ $$(TILE_VIEW_INPUTS)
+
+$(TILE_VIEWS)/$(1): $(TILE_VIEWS)/$(1).stamp
+	@echo "views: sds_tile $(2)"
+	@$$(call place_route,flow/sds_tile/views.tcl,$(TILE),$(TILE)/logs/views_$(2).log,VIEW_CORNER=$(2))
+endef
+
+$(eval $(call tile_view,sds_tile.lef,lef))
+$(eval $(call tile_view,sds_tile_SS.lib,SS))
+$(eval $(call tile_view,sds_tile_TT.lib,TT))
+$(eval $(call tile_view,sds_tile_FF.lib,FF))
+
+TILE_HANDOFF := $(TILE)/final.gds $(TILE)/final.v $(TILE)/final.spef \
+    $(foreach view,sds_tile.lef sds_tile_SS.lib sds_tile_TT.lib sds_tile_FF.lib,$(TILE_VIEWS)/$(view))
+
+.PHONY: tile-route tile-views
 tile-route: $(TILE_FINAL).odb
+tile-views: $(TILE_HANDOFF)
+
+# whole sign-off run of the routed tile
+.PHONY: tile-signoff
+tile-signoff: $(TILE_HANDOFF)
+	signoff run signoff/sds_tile.toml -j 8
 
 .PHONY: tile
 tile: $(TILE_PLACED).odb
@@ -140,7 +185,7 @@ tile-targets: $(TILE_PLACED).def $(TILE)/scan_chains.txt
 ci-tile: tile-checks $(TILE)/equivalence.done tile-early tile-targets
 
 # the sign-off command's checks of the sources, the bench and its mutants
-SOURCE_CHECKS := lock,design,bench,mutants
+SOURCE_CHECKS := lock,design,bench,coverage,mutants
 
 .PHONY: ci-lock ci-sources-tile ci-sources-top
 ci-lock:

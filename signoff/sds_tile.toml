@@ -1,10 +1,18 @@
 include = "signoff/sds_tile.limits.toml"
 design = "designs/sds_tile.json"
 
+# Building the testbench around the routed netlist took 50 of the 60
+# minutes that a tool is given, because the eight tiles' scan chains run on
+# through each other, so every time-out is doubled.
+patience = 2
+
 [files]
 synth = "build/sds_tile/synth/sds_tile.v"
 def = "build/sds_tile/final.def"
 gds = "build/sds_tile/final.gds"
+
+[power]
+mode = "func"
 
 [[mode]]
 name = "func"
