@@ -3,9 +3,8 @@ Runs
 
 Every run that decided something is listed here, with its record where it
 has one. Timing is at SS with 5% on-chip variation and 30 ps setup
-uncertainty. No run has reached clock tree synthesis or routing yet, so the
-overflow and DRC columns stay empty and every timing figure is with ideal
-clocks. Synthesis rows give no timing, because it is judged at placement.
+uncertainty. Placement rows are timed with ideal clocks, and sign-off rows
+with the routed, extracted layout (hold at FF). Synthesis rows give no timing, because it is judged at placement.
 
 .. list-table::
    :header-rows: 1
@@ -161,6 +160,36 @@ clocks. Synthesis rows give no timing, because it is judged at placement.
      -
      -
      - Mutants so far
+   * - top mutants, better tests
+     - e15cbf5
+     - pass, 27 of 30 and 20 of 20 in control logic
+     -
+     -
+     -
+     -
+     -
+     -
+     - Mutants so far
+   * - tile sign-off run 1
+     - 2026-12-23
+     - routed, whole run: fail on gatesim (stopped), power, ir, record
+     - +47.3
+     - 0
+     - +4.5
+     - 0
+     - 0
+     - 4,884.2
+     - Tile clock tree, routing and first sign-off
+   * - tile sign-off run 2
+     - e8d5015
+     - routed, whole run: SIGNOFF PASS
+     - +27.6
+     - 0
+     - +8.3
+     - 0
+     - 0
+     - 4,906.8 (56.5%)
+     - Tile clock tree, routing and first sign-off
 
 The tile's area is its placed cell area in a core of 8,748 um2. The top's is
 the placed area of its cells, macros and tiles, 70% of its core.

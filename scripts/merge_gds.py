@@ -1,5 +1,5 @@
 # stream a routed level to GDS, with the kit's cell layouts merged in
-# klayout -zz -r scripts/merge_gds.py -rd def=DEF -rd lefs="LEF ..." -rd cells="GDS ..." -rd tech=LYT -rd out=GDS
+# klayout -zz -r scripts/merge_gds.py -rd def=DEF -rd lefs="LEF ..." -rd cells="GDS ..." -rd tech=LYT -rd out=GDS [-rd empty="CELL ..."]
 
 import sys
 import pya
@@ -24,14 +24,15 @@ layout = pya.Layout()
 layout.read(globals()["def"], options)
 top = layout.top_cell()
 
-# every cell that the layout places must have come with shapes
-empty = sorted(
+# every placed cell but the named black boxes must have come with shapes
+allowed = set(globals().get("empty", "").split())
+missing = sorted(
     layout.cell(index).name
     for index in top.called_cells()
-    if layout.cell(index).bbox().empty()
+    if layout.cell(index).bbox().empty() and layout.cell(index).name not in allowed
 )
-if empty:
-    print("merge_gds: cells without a layout: " + " ".join(empty[:20]))
+if missing:
+    print("merge_gds: cells without a layout: " + " ".join(missing[:20]))
     sys.exit(1)
 
 # no timestamps, so that the same database always gives the same file

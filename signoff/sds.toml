@@ -1,5 +1,7 @@
 include = "signoff/sds.limits.toml"
 design = "designs/sds.json"
+# the flat top, with its macros and eight tiles, runs several times longer than a tile
+patience = 4
 
 [vars]
 layout = "final"
@@ -27,8 +29,9 @@ sdc = ["constraints/sds/bist.sdc"]
 
 [[macro]]
 name = "sds_tile"
-lef = "build/sds/views/sds_tile.lef"
-lib = { slow = "build/sds/views/sds_tile_SS.lib", typical = "build/sds/views/sds_tile_TT.lib", fast = "build/sds/views/sds_tile_FF.lib" }
+lef = "build/sds_tile/views/sds_tile.lef"
+lib = { slow = "build/sds_tile/views/sds_tile_SS.lib", typical = "build/sds_tile/views/sds_tile_TT.lib", fast = "build/sds_tile/views/sds_tile_FF.lib" }
+gds = "build/sds_tile/final.gds"
 
 [[macro]]
 name = "fakeram7_256x256"
@@ -44,6 +47,23 @@ reason = "scan flops, the top's chain segments and their lockup latches are adde
 what = "latch"
 names = ["scan_lockup_*"]
 reason = "each top scan segment ends in a lockup latch that is transparent while the clock is low"
+
+[[allow]]
+what = "unread_input"
+names = [
+    "instr_data[46]", "instr_data[47]", "instr_data[48]", "instr_data[49]", "instr_data[50]", "instr_data[51]", "instr_data[52]", "instr_data[53]",
+    "instr_data[54]", "instr_data[55]", "instr_data[56]", "instr_data[57]", "instr_data[58]", "instr_data[59]", "instr_data[60]", "instr_data[61]",
+    "instr_data[62]", "instr_data[63]", "instr_data[64]", "instr_data[65]", "instr_data[66]", "instr_data[67]", "instr_data[68]", "instr_data[69]",
+    "instr_data[70]", "instr_data[71]", "instr_data[72]", "instr_data[73]", "instr_data[74]", "instr_data[75]", "instr_data[76]", "instr_data[77]",
+    "instr_data[78]", "instr_data[79]", "instr_data[80]", "instr_data[81]", "instr_data[82]", "instr_data[83]", "instr_data[84]", "instr_data[85]",
+    "instr_data[86]", "instr_data[87]", "instr_data[88]", "instr_data[89]", "instr_data[90]", "instr_data[91]", "instr_data[92]", "instr_data[93]",
+    "instr_data[94]", "instr_data[95]", "instr_data[96]", "instr_data[97]", "instr_data[98]", "instr_data[99]", "instr_data[100]", "instr_data[101]",
+    "instr_data[102]", "instr_data[103]", "instr_data[104]", "instr_data[105]", "instr_data[106]", "instr_data[107]", "instr_data[108]", "instr_data[109]",
+    "instr_data[110]", "instr_data[111]", "instr_data[112]", "instr_data[113]", "instr_data[114]", "instr_data[115]", "instr_data[116]", "instr_data[117]",
+    "instr_data[118]", "instr_data[119]", "instr_data[120]", "instr_data[121]", "instr_data[122]", "instr_data[123]", "instr_data[124]", "instr_data[125]",
+    "instr_data[126]", "instr_data[127]",
+]
+reason = "instruction bits 127:46 hold no field of either opcode, and the Interface specification, Instructions, has the block ignore bits that it does not list"
 
 # resets
 [[crossing]]

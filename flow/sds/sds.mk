@@ -5,34 +5,13 @@ TOP_SDC := $(sort $(wildcard constraints/sds/*.sdc))
 TOP_MODES := func capture shift bist
 TOP_FLOW := $(FLOW_COMMON) flow/sds/settings.tcl flow/sds/outline.tcl $(TOP_SDC)
 TOP_NETLIST := $(TOP)/synth/sds.v
-TOP_VIEWS := $(TOP)/views
+TOP_VIEWS := $(TILE_VIEWS)
 TOP_PLACED := $(TOP)/9_detail_place
 FAKERAM_LIB := $(FLOW_HOME)/platforms/asap7/lib/NLDM/fakeram7_256x256.lib
 
 # tile views
-# The abstract and one timing model per corner are written from the tile's
-# placed database, each corner in a session of its own.
-TILE_VIEW_SDC := constraints/sds_tile/capture.sdc
-TILE_VIEW_INPUTS := $(TILE_PLACED).odb flow/sds/tile_views.tcl $(FLOW_COMMON) $(TILE_SDC)
-
-define tile_view
-$(TOP_VIEWS)/$(1).stamp: $(TILE_PLACED).odb FORCE
-	@STAMP_TEXT='$$(PNR_SETTINGS) $(2)' $$(STAMP) $$@ $$(TILE_VIEW_INPUTS)
-
-$(TOP_VIEWS)/$(1): $(TOP_VIEWS)/$(1).stamp
-	@echo "views: sds_tile $(2)"
-	@$$(call place_route,flow/sds/tile_views.tcl,$(TOP),$(TOP)/logs/views_$(2).log,FLOW_VIEWS=$(TOP_VIEWS) VIEW_CORNER=$(2) TILE_DB=$(TILE_PLACED).odb TILE_SDC=$(TILE_VIEW_SDC))
-endef
-
-$(eval $(call tile_view,sds_tile.lef,lef))
-$(eval $(call tile_view,sds_tile_SS.lib,SS))
-$(eval $(call tile_view,sds_tile_TT.lib,TT))
-$(eval $(call tile_view,sds_tile_FF.lib,FF))
-
-TOP_TILE_VIEWS := $(TOP_VIEWS)/sds_tile.lef $(TOP_VIEWS)/sds_tile_SS.lib $(TOP_VIEWS)/sds_tile_TT.lib $(TOP_VIEWS)/sds_tile_FF.lib
-
-.PHONY: top-views
-top-views: $(TOP_TILE_VIEWS)
+# The top is built on the routed tile's hand-off views.
+TOP_TILE_VIEWS := $(foreach view,sds_tile.lef sds_tile_SS.lib sds_tile_TT.lib sds_tile_FF.lib,$(TOP_VIEWS)/$(view))
 
 # synthesis with the tiles and the fifo macros as black boxes from their Liberty
 $(TOP)/synth.stamp: $(TOP_VIEWS)/sds_tile_SS.lib FORCE
@@ -74,6 +53,69 @@ $(TOP_PLACED).def $(TOP_PLACED).v $(TOP)/scan_chains_top.txt: $(TOP_PLACED).odb
 .PHONY: top top-floorplan
 top: $(TOP_PLACED).odb
 top-floorplan: $(TOP)/5_pdn.odb
+
+# clock trunk to GDS
+# these stages time the slow and fast corners together
+TOP_BACK_FLOW := $(TOP_FLOW) flow/sds/corners.tcl
+TOP_FINAL := $(TOP)/16_final
+
+define top_back_stage
+$(TOP)/$(1).stamp: $(2) $$(TOP_TILE_VIEWS) FORCE
+	@STAMP_TEXT='$$(PNR_SETTINGS)' $$(STAMP) $$@ $(2) flow/sds/$(1).tcl $$(TOP_BACK_FLOW) $$(TOP_TILE_VIEWS)
+
+$(TOP)/$(1).odb: $(TOP)/$(1).stamp
+	@echo "layout: sds $(1)"
+	@mkdir -p $(TOP)/logs && date +%s > $(TOP)/logs/$(1).start
+	@$$(call place_route,flow/sds/$(1).tcl,$(TOP),$(TOP)/logs/$(1).log,FLOW_NETLIST=$(TOP_NETLIST) FLOW_VIEWS=$(TOP_VIEWS))
+	@echo "$(1) $$$$(( $$$$(date +%s) - $$$$(cat $(TOP)/logs/$(1).start) )) s" >> $(TOP)/logs/run_times.txt
+endef
+
+$(eval $(call top_back_stage,10_clock_trunk,$(TOP_PLACED).odb))
+$(eval $(call top_back_stage,11_clock_tree,$(TOP)/10_clock_trunk.odb))
+$(eval $(call top_back_stage,12_repair,$(TOP)/11_clock_tree.odb))
+$(eval $(call top_back_stage,13_global_route,$(TOP)/12_repair.odb))
+$(eval $(call top_back_stage,14_detail_route,$(TOP)/13_global_route.odb))
+$(eval $(call top_back_stage,15_fill,$(TOP)/14_detail_route.odb))
+$(eval $(call top_back_stage,16_final,$(TOP)/15_fill.odb))
+
+$(TOP)/final.def $(TOP)/final.v $(TOP)/final.spef: $(TOP_FINAL).odb
+
+# clock arrival at the port registers, top and tiles, one session a corner
+# The routed reports take global routes in place of straight wires.
+ARRIVAL_INPUTS := $(TOP)/11_clock_tree.odb flow/sds/clock_arrivals.tcl
+ARRIVAL_SETTINGS := FLOW_NETLIST=$(TOP_NETLIST) FLOW_VIEWS=$(TOP_VIEWS) ARRIVAL_STAGE=11_clock_tree
+
+$(TOP)/reports/11_clock_tree_arrivals_%_routed.rpt: $(ARRIVAL_INPUTS)
+	@$(call place_route,flow/sds/clock_arrivals.tcl,$(TOP),$(TOP)/logs/arrivals_$*_routed.log,$(ARRIVAL_SETTINGS) ARRIVAL_CORNER=$* ARRIVAL_ROUTES=1)
+
+$(TOP)/reports/11_clock_tree_arrivals_%.rpt: $(ARRIVAL_INPUTS)
+	@$(call place_route,flow/sds/clock_arrivals.tcl,$(TOP),$(TOP)/logs/arrivals_$*.log,$(ARRIVAL_SETTINGS) ARRIVAL_CORNER=$*)
+
+TOP_ARRIVALS := $(foreach corner,SS FF,$(foreach kind,$(corner) $(corner)_routed,$(TOP)/reports/11_clock_tree_arrivals_$(kind).rpt))
+
+.PHONY: top-arrivals
+top-arrivals: $(TOP_ARRIVALS)
+	@for report in $(TOP_ARRIVALS); do head -1 $$report; tail -1 $$report; done
+
+# GDS with the tile's and the kit's cell layouts
+# The fifo macros ship no layout and stay empty cells, which sign-off reads as black boxes.
+TOP_LEFS := $(KIT_LEFS) $(abspath $(TOP_VIEWS)/sds_tile.lef) $(FLOW_HOME)/platforms/asap7/lef/fakeram7_256x256.lef
+TOP_GDS := $(TILE)/final.gds $(KIT_GDS)
+
+$(TOP)/final.gds: $(TOP)/final.def $(TILE)/final.gds scripts/merge_gds.py
+	@echo "GDS: sds"
+	@klayout -zz -r scripts/merge_gds.py -rd def=$(TOP)/final.def -rd lefs="$(TOP_LEFS)" \
+	    -rd cells="$(TOP_GDS)" -rd empty=fakeram7_256x256 -rd tech=$(KIT_LAYERS) -rd out=$@ \
+	    > $(TOP)/logs/gds.log 2>&1 || { tail -5 $(TOP)/logs/gds.log; exit 1; }
+
+.PHONY: top-route top-gds
+top-route: $(TOP_FINAL).odb
+top-gds: $(TOP)/final.gds $(TOP)/final.v
+
+# whole sign-off run of the top
+.PHONY: top-signoff
+top-signoff: $(TOP)/final.gds $(TOP)/final.v
+	signoff run signoff/sds.toml -j 8
 
 # static IR estimate of the floorplanned mesh
 # Every macro draws 5 mW over its Liberty power, the top's cells switch at

@@ -1,0 +1,108 @@
+source flow/common/stage.tcl
+source flow/sds/settings.tcl
+source flow/sds/corners.tcl
+
+open_top 10_clock_trunk
+read_mode_corners
+source $kit_rc
+set_dont_use $kit_dont_use
+set_routing_layers -signal $min_routing_layer-$max_routing_layer
+set block [ord::get_db_block]
+
+# clock wires are priced as M5, where the local trees are routed
+set_wire_rc -clock -layer M5
+
+# nets below the taps
+# The nets behind the fifo clock gates and the ring clock mux, and the TAP clock, get their trees first. The tap's
+# tree is built after them, so that it can balance its own registers against the time spent behind the gates. The
+# trunk above the tap stays as it was built.
+set tap [$block findNet clock_top_tap]
+set gated_nets [list [[[$block findBTerm tck] getNet] getName]]
+foreach inst [$block getInsts] {
+    set master [[$inst getMaster] getName]
+    if {[string match ICG* $master] || [$inst getName] eq "u_ring_clock_mux.u_mux"} {
+        foreach iterm [$inst getITerms] {
+            if {[$iterm isOutputSignal]} {
+                lappend gated_nets [[$iterm getNet] getName]
+            }
+        }
+    }
+}
+
+# fifo macros off the tap
+# The tree builder would give the macros a tree of their own, clocked well before the registers. They are taken off
+# and hung on the register tree once it stands.
+set macro_master [[ord::get_db] findMaster fakeram7_256x256]
+set macros {}
+foreach iterm [$tap getITerms] {
+    if {[[$iterm getInst] getMaster] eq $macro_master} {
+        lappend macros $iterm
+        $iterm disconnect
+    }
+}
+
+# tree
+set tree_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
+set tree_root_buffer BUFx16f_ASAP7_75t_L
+set tree_max_skew 25
+foreach nets [list $gated_nets clock_top_tap] {
+    clock_tree_synthesis \
+        -clk_nets $nets \
+        -buf_list $tree_buffers \
+        -root_buf $tree_root_buffer \
+        -max_skew $tree_max_skew \
+        -apply_ndr half
+}
+
+# A leaf net is one whose driver reaches the tap through buffers alone, not through a clock gate or the mux.
+proc ungated_leaf {net} {
+    global tap
+    set hops 0
+    while {$net ne $tap && $hops < 20} {
+        set driver [$net getFirstOutput]
+        if {$driver eq "NULL"} {
+            return 0
+        }
+        set master [[[$driver getInst] getMaster] getName]
+        if {![string match BUF* $master]} {
+            return 0
+        }
+        set net [[[$driver getInst] findITerm A] getNet]
+        incr hops
+    }
+    expr {$net eq $tap}
+}
+
+# each macro joins the leaf net of the nearest register on the ungated tree
+set leaves {}
+foreach inst [$block getInsts] {
+    if {[$inst findITerm SI] eq "NULL"} {
+        continue
+    }
+    set net [[$inst findITerm CLK] getNet]
+    if {[ungated_leaf $net]} {
+        lappend leaves [list {*}[$inst getLocation] $net]
+    }
+}
+foreach iterm $macros {
+    set box [$iterm getBBox]
+    set best {}
+    set best_distance inf
+    foreach leaf $leaves {
+        lassign $leaf x y net
+        set distance [expr {abs($x - [$box xMin]) + abs($y - [$box yMin])}]
+        if {$distance < $best_distance} {
+            set best_distance $distance
+            set best $net
+        }
+    }
+    $iterm connect $best
+    puts "macro [[$iterm getInst] getName] on [$best getName], [format %.1f [ord::dbu_to_microns $best_distance]] um"
+}
+detailed_placement
+estimate_parasitics -placement
+report_clock_skew > $build/reports/11_clock_tree_skew.rpt
+report_clock_latency > $build/reports/11_clock_tree_latency.rpt
+
+check_placement -verbose
+save_stage 11_clock_tree

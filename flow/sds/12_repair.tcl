@@ -1,0 +1,26 @@
+source flow/common/stage.tcl
+source flow/sds/settings.tcl
+source flow/sds/corners.tcl
+
+# port budgets now count from the tree's mean arrival
+open_top 11_clock_tree
+set ::clock_tree_built 1
+read_mode_corners
+source $kit_rc
+set_dont_use $kit_dont_use
+set_routing_layers -signal $min_routing_layer-$max_routing_layer
+set_wire_rc -clock -layer M5
+estimate_parasitics -placement
+report_scenes 12_repair_first
+
+# setup at the slow corner, hold at both, with a hold margin of 6 ps over the constraints' own 8 ps
+set hold_margin 6
+repair_design
+repair_timing -setup
+repair_timing -hold -hold_margin $hold_margin
+detailed_placement
+check_placement -verbose
+
+estimate_parasitics -placement
+report_scenes 12_repair
+save_stage 12_repair

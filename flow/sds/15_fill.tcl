@@ -1,0 +1,18 @@
+source flow/common/stage.tcl
+source flow/sds/settings.tcl
+
+open_top 14_detail_route
+
+# Fill and decap cells of all three flavours close every row, as the kit's deck wants, because a gap is filled
+# with cells of its neighbours' implant.
+set fill_cells {}
+foreach flavour $kit_flavours {
+    foreach cell {DECAPx10 DECAPx6 DECAPx4 DECAPx2 DECAPx1 FILLER FILLERxp5} {
+        lappend fill_cells ${cell}_ASAP7_75t_$flavour
+    }
+}
+filler_placement $fill_cells
+global_connect
+check_placement -verbose
+
+save_stage 15_fill

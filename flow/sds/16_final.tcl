@@ -1,0 +1,18 @@
+source flow/common/stage.tcl
+source flow/sds/settings.tcl
+source flow/sds/corners.tcl
+
+open_top 15_fill
+check_placement -verbose
+save_stage 16_final
+write_def $build/final.def
+write_verilog $build/final.v
+
+# Extraction drops the router's patches, so the layout is written out first.
+set ::clock_tree_built 1
+read_mode_corners
+source $kit_rc
+extract_parasitics -ext_model_file $kit_dir/rcx_patterns.rules
+write_spef $build/final.spef
+read_spef $build/final.spef
+report_scenes 16_final

@@ -1,0 +1,49 @@
+# slow and fast scenes of the flow's modes
+# Setup is repaired at the slow corner and hold at both. The fifo macros
+# have one view, which serves both corners.
+set timing_corners {SS FF}
+set timing_modes {func capture shift}
+
+# The constraints are read once a session, after the scenes exist, so that
+# at_mean_arrival finds the registers' clock arrival in every scene. A
+# second read adds port delays beside the first ones instead of replacing
+# them.
+proc read_mode_corners {} {
+    global timing_corners timing_modes views macro_lib
+    foreach corner $timing_corners {
+        if {$corner ne "SS"} {
+            foreach lib [kit_libs $corner] {
+                read_liberty $lib
+            }
+            read_liberty $views/sds_tile_$corner.lib
+        }
+    }
+    foreach mode $timing_modes {
+        set_mode $mode
+    }
+    foreach corner $timing_corners {
+        set libs [concat [kit_libs $corner] $views/sds_tile_$corner.lib $macro_lib]
+        foreach mode $timing_modes {
+            define_scene ${mode}_$corner -mode $mode -liberty $libs
+        }
+    }
+    foreach mode $timing_modes {
+        read_sdc -mode $mode constraints/sds/$mode.sdc
+    }
+}
+
+proc report_scenes {stage} {
+    global build timing_corners timing_modes
+    set summary [open $build/reports/${stage}_slack.rpt w]
+    foreach mode $timing_modes {
+        foreach corner $timing_corners {
+            set scene ${mode}_$corner
+            puts $summary [format "%-12s setup_wns_ps %9.1f setup_tns_ps %11.1f hold_wns_ps %9.1f hold_tns_ps %11.1f" \
+                $scene [worst_slack -scene $scene -max] [total_negative_slack -scene $scene -max] \
+                [worst_slack -scene $scene -min] [total_negative_slack -scene $scene -min]]
+        }
+    }
+    close $summary
+    report_design_area > $build/reports/${stage}_area.rpt
+    report_cell_usage > $build/reports/${stage}_cells.rpt
+}
