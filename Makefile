@@ -25,6 +25,14 @@ help:
 	@echo "make top-timing     placed timing of the top in every mode"
 	@echo "make top-ir         static IR estimate of the floorplanned top grid"
 	@echo "make top-early      early sign-off of the placed top"
+	@echo "make top-gds        top clock trunk and tree, routing and GDS on the routed tile"
+	@echo "make top-arrivals   clock arrival at every port register after the tree"
+	@echo "make top-signoff    whole sign-off run of the routed top"
+	@echo "make signoff        every level to GDS, both sign-off runs and the own checks"
+	@echo "make flat-timing    flat timing across both levels (FINAL_* give the inputs)"
+	@echo "make bist           March C- through the TAP on the netlist with one stuck bit"
+	@echo "make capture        one launch-on-capture pattern on the netlist"
+	@echo "make final-targets  targets that the sign-off command does not measure"
 	@echo "make fourstate      four-state reset check of the RTL"
 	@echo "make chains         scan shift simulation of the placed tile"
 	@echo "make model          model check of the weight-FIFO ordering (not in CI)"
@@ -205,6 +213,26 @@ clean-tile:
 FORCE:
 
 -include $(sort $(wildcard flow/*/*.mk model/*.mk tests/*.mk tb/*.mk))
+
+# every level from RTL to GDS, the sign-off command at each level, then the
+# project's own checks on the final netlists, parasitics and reports
+FINAL_CHECKS := FINAL_TOP_NETLIST=$(BUILD)/signoff/sds/parasitics/final.v \
+    FINAL_TILE_NETLIST=$(BUILD)/signoff/sds_tile/parasitics/final.v \
+    FINAL_TOP_DEF=$(BUILD)/sds/final.def FINAL_TILE_DEF=$(BUILD)/sds_tile/final.def \
+    FINAL_TILE_LEF=$(BUILD)/sds_tile/views/sds_tile.lef \
+    FINAL_TOP_SPEF_SS=$(BUILD)/signoff/sds/parasitics/SS.spef FINAL_TOP_SPEF_FF=$(BUILD)/signoff/sds/parasitics/FF.spef \
+    FINAL_TILE_SPEF_SS=$(BUILD)/signoff/sds_tile/parasitics/SS.spef FINAL_TILE_SPEF_FF=$(BUILD)/signoff/sds_tile/parasitics/FF.spef \
+    CHAINS_NETLIST=$(BUILD)/sds_tile/final.v
+
+.PHONY: signoff
+signoff:
+	@status=0; \
+	$(MAKE) --no-print-directory tile-signoff || status=1; \
+	$(MAKE) --no-print-directory top-signoff || status=1; \
+	for check in flat-timing bist capture fourstate-final final-targets chains; do \
+	    $(MAKE) --no-print-directory $$check $(FINAL_CHECKS) || status=1; \
+	done; \
+	exit $$status
 
 # layout picture for the README, north to the left
 PICTURE_LEFS = $(FLOW_HOME)/platforms/asap7/lef/asap7_tech_1x_201209.lef \
