@@ -239,10 +239,17 @@ PICTURE_LEFS = $(FLOW_HOME)/platforms/asap7/lef/asap7_tech_1x_201209.lef \
     $(foreach flavour,L R SL,$(FLOW_HOME)/platforms/asap7/lef/asap7sc7p5t_28_$(flavour)_1x_220121a.lef) \
     $(FLOW_HOME)/platforms/asap7/lef/fakeram7_256x256.lef $(abspath $(TOP_VIEWS)/sds_tile.lef)
 
-.PHONY: picture
+.PHONY: picture pictures-routed
 picture: $(TOP_PLACED).def
 	klayout -zz -r scripts/layout_picture.py -rd def=$(abspath $(TOP_PLACED).def) \
 	    -rd lefs="$(PICTURE_LEFS)" -rd out=doc/images/sds_placed.png -rd width=1600
+
+# routed levels, for the run records
+pictures-routed: $(TOP)/final.def $(TILE)/final.def
+	klayout -zz -r scripts/layout_picture.py -rd def=$(abspath $(TOP)/final.def) \
+	    -rd lefs="$(PICTURE_LEFS)" -rd out=doc/images/sds_routed.png -rd width=1600
+	klayout -zz -r scripts/layout_picture.py -rd def=$(abspath $(TILE)/final.def) \
+	    -rd lefs="$(KIT_LEFS)" -rd out=doc/images/sds_tile_routed.png -rd width=600
 
 # continuous integration
 # every step runs, and the last line counts the passed and failed ones

@@ -132,3 +132,12 @@ than the 1% that the final target check allows. The tree, hold buffers and
 repair took 225 um2 of the 350 um2 that the floorplan reserved for them. A
 core of 292 rows in place of 300 would give about 58.0%, with the die
 2.16 um shorter.
+
+Layout
+------
+
+.. image:: ../doc/images/sds_tile_routed.png
+   :alt: routed tile, north to the left
+
+The routed tile (``make pictures-routed``), turned so that north is on the
+left.

@@ -232,3 +232,12 @@ routing, mutants, levels, goals or record when this record was written.
 Routing started with timing far from met, to see the whole layout picture,
 and no ECO has been run. The ``bist`` mode is timed by sign-off alone, not
 by the flow.
+
+Layout
+------
+
+.. image:: ../doc/images/sds_routed.png
+   :alt: routed top, north end to the left
+
+The routed top (``make pictures-routed``), turned so that the north end is on
+the left.
