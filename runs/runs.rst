@@ -190,6 +190,36 @@ with the routed, extracted layout (hold at FF). Synthesis rows give no timing, b
      - 0
      - 4,906.8 (56.5%)
      - Tile clock tree, routing and first sign-off
+   * - top clock trunk and tree
+     - 78fa32f
+     - clock tree, port registers 138.5 ps (SS) and 84.3 ps (FF) from the mean
+     - -464.7
+     - -8,162
+     - -113.6
+     -
+     -
+     -
+     - Top clock trunk, routing and first whole sign-off
+   * - top routed
+     - 78fa32f
+     - detailed route and final stage, extracted
+     - -433.3
+     - -8,822
+     - -167.4
+     - 0
+     - 1,246
+     -
+     - Top clock trunk, routing and first whole sign-off
+   * - top sign-off run 1
+     - 78fa32f
+     - whole run, stopped at its time limit; misses in signoff/pending
+     - -499
+     -
+     - -134
+     - 0
+     - 14
+     -
+     - Top clock trunk, routing and first whole sign-off
 
 The tile's area is its placed cell area in a core of 8,748 um2. The top's is
 the placed area of its cells, macros and tiles, 70% of its core.
