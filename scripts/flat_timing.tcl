@@ -57,9 +57,8 @@ if {$top_spef ne "none"} {
     }
 }
 
-# The sign-off helper that the constraints source measures port budgets from
-# the mean clock arrival only once the tree is built, and the clocks are
-# propagated from then on.
+# the constraints count port budgets from the mean clock arrival only once
+# the tree is built, and the clocks are propagated from then on
 set ::clock_tree_built [expr {$top_spef ne "none"}]
 read_sdc $sdc
 
