@@ -148,9 +148,13 @@ scripts.
      - serious
      - The branch to the top's registers and the macros is a physical copy
        of a tile's path, taken off at the tile-field split and run back
-       north.
+       north. As built, the copy put the top's registers about 350 ps after
+       the tiles', because its tap lay 770 um from the top block, so the
+       branch is taken off where the trunk leaves the macro field. This
+       changes the plan's clocking and has not been reviewed yet.
      - flat timing after clock tree synthesis, port-register arrivals
-       against the mean at SS and FF
+       against the mean at SS and FF (67.0 ps at SS and 62.5 ps at FF with
+       global routes, against 30 ps: open)
    * - B4
      - In launch-on-capture each tile's second scan-enable stage must take
        the raised scan enable at the capture edge, 1.0 ns after the first
