@@ -711,6 +711,17 @@ FF while the buffers' delay about halves, so a branch matched by buffers alone
 at SS would arrive 70 to 100 ps early at FF. A copied path scales with the
 corner exactly as the tiles' paths do.
 
+As built in the first routed pass, the copied branch put its tap at the
+south end of the macro field, 770 um from the top block, and the top's own
+tree then took about 500 ps at SS, so the top's registers came about 350 ps
+after the tiles'. The branch is therefore taken off where the trunk leaves
+the macro field, two stages above the split, which gives the top's registers
+about as much wire from the root as a tile's registers. Because the tile
+grid's M7 straps leave no M7 track over the tiles, the trunk below the macro
+field is routed round them in the edge bands, and the port registers then lie
+up to 67 ps from the mean. This departure from the plan is open, together
+with an M7 corridor over the tiles.
+
 Every register on a port path, in the top and in all eight tiles, must be
 clocked within 30 ps of the mean arrival at SS and at FF. The sign-off command
 counts one level's registers only, so the project's flat timing script
