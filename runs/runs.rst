@@ -190,6 +190,16 @@ with the routed, extracted layout (hold at FF). Synthesis rows give no timing, b
      - 0
      - 4,906.8 (56.5%)
      - Tile clock tree, routing and first sign-off
+   * - tile sign-off run 4
+     - eb6e4e8
+     - routed, whole run: SIGNOFF PASS, record within 2% of run 2
+     - +27.6
+     - 0
+     - +8.3
+     - 0
+     - 0
+     - 4,906.8 (56.5%)
+     - Tile clock tree, routing and first sign-off
    * - top clock trunk and tree
      - 78fa32f
      - clock tree, port registers 138.5 ps (SS) and 84.3 ps (FF) from the mean
