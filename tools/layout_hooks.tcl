@@ -18,6 +18,13 @@ proc repair_routed_hold {rules hold_margin} {
     repair_routed_timing -hold_margin $hold_margin -skip_design
 }
 
+# setup, hold, slew and load repair on extracted wires, with the touched
+# nets routed again
+proc repair_routed {rules setup_margin hold_margin} {
+    set_extraction_rules_file $rules
+    repair_routed_timing -setup_margin $setup_margin -hold_margin $hold_margin
+}
+
 # violations of the routed database, without routing
 proc count_route_violations {report} {
     detailed_route -check_only -output_drc $report
