@@ -11,11 +11,24 @@ set_load 10 [all_outputs]
 source /opt/signoff/sdc.tcl
 set outside [at_mean_arrival core_clk]
 
+# hold at the inputs
+# The top's tree reaches a tile pin about 0.7 ns after the root at FF. With
+# 5% early and late derates and no common path credited between the top's
+# reference register and the tile, a path into the tile then loses about
+# 70 ps of hold at the top, so the bank inputs hold 100 ps before the edge.
+# Command inputs come from the tile above, whose clock-to-output carries its
+# own register, and hold 50 ps. Scan inputs come from a lockup latch, which opens half a
+# cycle later. The reset and scan-enable stages have a long budget, which
+# 100 ps of hold at FF would take three times over at SS, so their two nets
+# are repaired at the top.
+set input_hold -100
+set command_hold -50
+
 # bank port, west edge
 set bank_inputs [get_ports ub_rdata*]
 set bank_outputs [get_ports {ub_req ub_addr*}]
 set_input_delay {*}$outside -max 470 $bank_inputs
-set_input_delay {*}$outside -min 0 $bank_inputs
+set_input_delay {*}$outside -min $input_hold $bank_inputs
 set_output_delay {*}$outside -max 470 $bank_outputs
 set_output_delay {*}$outside -min 0 $bank_outputs
 
@@ -28,7 +41,7 @@ set_output_delay {*}$outside -min 0 $row_outputs
 set command_inputs [get_ports cmd_in_*]
 set command_outputs [get_ports cmd_out_*]
 set_input_delay {*}$outside -max 525 $command_inputs
-set_input_delay {*}$outside -min 0 $command_inputs
+set_input_delay {*}$outside -min $command_hold $command_inputs
 set_output_delay {*}$outside -max 525 $command_outputs
 set_output_delay {*}$outside -min 0 $command_outputs
 

@@ -54,6 +54,24 @@ set kit_dont_use {
     SDFH*_ASAP7_75t_SL
 }
 
+# hold cells
+# The regular delay cells are barred with the other sub-unit cells and freed
+# only while hold is repaired, where one takes the place of two or three
+# buffers.
+set kit_hold_cells {
+    HB1xp67_ASAP7_75t_R
+    HB2xp67_ASAP7_75t_R
+    HB3xp67_ASAP7_75t_R
+    HB4xp67_ASAP7_75t_R
+}
+
+proc with_hold_cells {script} {
+    global kit_hold_cells
+    unset_dont_use $kit_hold_cells
+    uplevel 1 $script
+    set_dont_use $kit_hold_cells
+}
+
 # scan flops come only from the swap after the floorplan
 set kit_synth_dont_use {SDF*}
 

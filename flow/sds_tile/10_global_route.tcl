@@ -16,7 +16,7 @@ report_corners 10_global_route_first
 global_route -start_incremental
 repair_design
 repair_timing -setup
-repair_timing -hold -hold_margin $hold_margin
+with_hold_cells {repair_timing -hold -hold_margin $hold_margin}
 detailed_placement
 check_placement -verbose
 global_route -end_incremental -congestion_report_file $build/reports/10_congestion.rpt

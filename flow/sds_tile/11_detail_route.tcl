@@ -14,7 +14,7 @@ detailed_route \
 # Routing takes up to 4 ps of hold from the fast corner on paths that met
 # the margin at global route, so hold is repaired once more and the touched
 # nets are routed again.
-repair_routed_hold $kit_dir/rcx_patterns.rules $hold_margin
+with_hold_cells {repair_routed_hold $kit_dir/rcx_patterns.rules $hold_margin}
 report_corners 11_detail_route
 
 save_stage 11_detail_route

@@ -32,7 +32,7 @@ estimate_parasitics -placement
 
 # setup at the slow corner, hold at both
 repair_timing -setup
-repair_timing -hold -hold_margin $hold_margin
+with_hold_cells {repair_timing -hold -hold_margin $hold_margin}
 detailed_placement
 
 # shift paths
@@ -42,7 +42,7 @@ unset_case_analysis [get_pins scan_en_q*/QN]
 read_sdc constraints/sds_tile/shift.sdc
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
-repair_timing -hold -hold_margin $hold_margin
+with_hold_cells {repair_timing -hold -hold_margin $hold_margin}
 detailed_placement
 
 # back to capture for the reports
