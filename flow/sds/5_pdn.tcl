@@ -46,12 +46,10 @@ add_pdn_connect -grid core -layers {M7 M8} -cut_pitch {0.08 0.08}
 add_pdn_connect -grid core -layers {M8 M9} -cut_pitch {0.114 0.114}
 
 # tiles
-# M7 over the tiles is nearly all supply. The gap between straps leaves one signal track, enough for the clock
-# trunk, scan enable, reset and the few other nets that cross the tile field.
-define_pdn_grid -name tiles -macro -cells sds_tile -halo {0.5 0.5 0.5 0.5}
-add_pdn_stripe -grid tiles -layer M7 -width 0.544 -spacing 0.096 -pitch 1.28 -offset 0.3
-add_pdn_connect -grid tiles -layers {M6 M7} -cut_pitch {0.08 0.08}
-add_pdn_connect -grid tiles -layers {M7 M8} -cut_pitch {0.08 0.08}
+# The core grid's M7 straps run on over the tiles and drop onto the tiles' M6 pin straps, so the tiles need no grid
+# of their own. A denser M7 over the tiles left no legal signal track there, and a tile grid's vias met the core
+# grid's closer than the cut spacing allows. The gaps between straps carry the clock trunk and the other nets that
+# cross the tile field.
 
 # fifo macros
 define_pdn_grid -name macros -macro -cells fakeram7_256x256 -halo {1.0 1.0 1.0 1.0}
