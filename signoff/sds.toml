@@ -38,7 +38,7 @@ name = "fakeram7_256x256"
 model = ["tb/fakeram7_256x256.sv"]
 
 [[inserted]]
-hold = { scan_en = 0 }
+hold = { scan_en = 0, "SDFH*_ASAP7_75t_L/SE" = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops, the top's chain segments and their lockup latches are added after synthesis, and scan_in and scan_out then reach tile 0 through the top segments"

@@ -173,14 +173,14 @@ CAPTURE := $(CHECKS)/capture
 FINAL_TOP_CHAINS ?= $(BUILD)/sds/scan_chains_top.txt
 FINAL_TILE_CHAINS ?= $(BUILD)/sds_tile/scan_chains.txt
 
-# $(call capture_simulate,WORK,TOP_NETLIST)
+# $(call capture_simulate,WORK,TOP_NETLIST[,PLUSARGS])
 capture_simulate = tclsh tests/capture/generate.tcl $(FINAL_TOP_CHAINS) $(FINAL_TILE_CHAINS) $(1) && \
     $(call regular_copy,$(2),$(1)/top.v) && \
     $(call regular_copy,$(FINAL_TILE_NETLIST),$(1)/tile.v) && \
     $(call netlist_list,$(1),tests/capture/capture_tb.sv) && \
     echo "+incdir+$(abspath $(1))" >> $(1)/run.f && \
     status=0; \
-    timeout $(CHECK_TIME_LIMIT) $(call simulate,$(1)/run.f,capture_tb,$(1)/capture.log) || status=$$?; \
+    timeout $(CHECK_TIME_LIMIT) $(call simulate,$(1)/run.f,capture_tb,$(1)/capture.log,$(3)) || status=$$?; \
     tclsh tests/capture/check.tcl $(1)/capture.log $$status
 
 .PHONY: capture
@@ -193,7 +193,8 @@ capture:
 
 # one tile whose scan enable arrives a cycle late captures again in the first
 # unload pulse, as a second stage that misses the capture edge would, and
-# must fail
+# must fail. scan_in also changes half a fast period before one load edge,
+# which breaks the multicycle rule of the constraints.
 CAPTURE_BAD := $(CHECKS)/capture_bad
 CAPTURE_BAD_TILE := 3
 
@@ -202,8 +203,10 @@ capture-bad:
 	$(need_simulator)
 	@rm -rf $(CAPTURE_BAD) && mkdir -p $(CAPTURE_BAD)
 	@tclsh tests/cases/capture_late_enable.tcl $(FINAL_TOP_NETLIST) $(CAPTURE_BAD_TILE) $(CAPTURE_BAD)/late.v
-	@if ( $(call capture_simulate,$(CAPTURE_BAD),$(CAPTURE_BAD)/late.v) ); then \
+	@if ( $(call capture_simulate,$(CAPTURE_BAD),$(CAPTURE_BAD)/late.v,+late_scan_in) ); then \
 	    echo "capture-bad: the check passed a late scan enable"; exit 1; fi
+	@grep -q '^CAPTURE multicycle rules broken' $(CAPTURE_BAD)/capture.log \
+	    || { echo "capture-bad: the late scan_in did not break the multicycle rule"; exit 1; }
 	@grep -q '^CAPTURE tile $(CAPTURE_BAD_TILE) .* fail$$' $(CAPTURE_BAD)/capture.log \
 	    || { echo "capture-bad: tile $(CAPTURE_BAD_TILE) did not fail"; exit 1; }
 	@echo "capture-bad: failed on a late scan enable in tile $(CAPTURE_BAD_TILE) as it must"

@@ -82,6 +82,13 @@ set_multicycle_path -setup 2 -to [get_ports scan_out*]
 # the hold check stays at the launch edge
 set_multicycle_path -hold 1 -to [get_ports scan_out*]
 
+# scan inputs
+# scan_in is driven only while shifting at 10 ns and reaches tile 0 straight from the port, 800 um away, so at the
+# 1.0 ns period the path from the port gets a second cycle
+set_multicycle_path -setup 2 -from [get_ports scan_in*]
+# the hold check stays at the launch edge
+set_multicycle_path -hold 1 -from [get_ports scan_in*]
+
 # static inputs
 # ring_node_id is a static strap that changes only while the ring node is in reset, so it is bounded by one ring
 # period instead of being timed as ring data

@@ -18,13 +18,12 @@ if {$tile_0 eq {}} {
 }
 
 # top segments
-# The top's scan flops lie in the top block and in the macro channel below it. Each region is cut into 64 columns
-# of equal count from west to east, and segment c takes column c of both, so that every segment has flops at both
-# ends of the run between the north edge and tile 0. Segment 2i is the first segment of chain i, from scan_in[i]
-# south to tile 0's scan_down_in[i], and segment 2i+1 its last, from tile 0's scan_up_out[i] north to
-# scan_out[i], which follows the order of tile 0's scan pins.
+# The top's scan flops lie in the top block and in the macro channel below it. Each region is cut into 32 columns
+# of equal count from west to east, and segment c takes column c of both, so that every segment runs the whole way
+# from tile 0 to the north edge. Chain i enters tile 0 straight from scan_in[i], as in the RTL, runs down and back
+# up through the tiles, and ends in top segment i, from tile 0's scan_up_out[i] north to scan_out[i].
 source flow/sds/outline.tcl
-set column_count [expr {2 * $scan_segments}]
+set column_count $scan_segments
 set north {}
 set south {}
 foreach inst [$block getInsts] {
@@ -77,56 +76,46 @@ puts $chains "# flop POSITION INSTANCE INVERTED (QN against the segment input)"
 puts $chains "# lockup INSTANCE"
 
 set lengths {}
-for {set column 0} {$column < $column_count} {incr column} {
-    set members $segment($column)
+for {set chain 0} {$chain < $column_count} {incr chain} {
+    set members [lsort -integer -increasing -index 1 $segment($chain)]
     set length [llength $members]
     lappend lengths $length
-    set chain [expr {$column / 2}]
-    if {$column % 2 == 0} {
-        set direction first
-        set members [lsort -integer -decreasing -index 1 $members]
-        set input_name "scan_in\[$chain\]"
-        set output_name "[plain_name $tile_0]/scan_down_in\[$chain\]"
-        set input_net [[$block findBTerm $input_name] getNet]
-        set tile_pin [$tile_0 findITerm "scan_down_in\[$chain\]"]
-        $tile_pin disconnect
-        set output_net [odb::dbNet_create $block "scan_first_$chain"]
-        $tile_pin connect $output_net
-        set site [$tile_pin getBBox]
-        set latch_x [expr {([$site xMin] + [$site xMax]) / 2}]
-        set latch_y [expr {[$site yMax] + [ord::microns_to_dbu 1.0]}]
-    } else {
-        set direction last
-        set members [lsort -integer -increasing -index 1 $members]
-        set input_name "[plain_name $tile_0]/scan_up_out\[$chain\]"
-        set output_name "scan_out\[$chain\]"
-        set input_net [[$tile_0 findITerm "scan_up_out\[$chain\]"] getNet]
-        set port [$block findBTerm $output_name]
-        $port disconnect
-        set output_net [odb::dbNet_create $block "scan_last_$chain"]
-        $port connect $output_net
-        set site [$port getBBox]
-        set latch_x [expr {([$site xMin] + [$site xMax]) / 2}]
-        set latch_y [ord::microns_to_dbu [expr {$die_height - $core_margin - 1.0}]]
-    }
+    set input_name "[plain_name $tile_0]/scan_up_out\[$chain\]"
+    set output_name "scan_out\[$chain\]"
+    set input_net [[$tile_0 findITerm "scan_up_out\[$chain\]"] getNet]
+    set port [$block findBTerm $output_name]
+    $port disconnect
+    set output_net [odb::dbNet_create $block "scan_top_$chain"]
+    $port connect $output_net
+    set site [$port getBBox]
+    set latch_x [expr {([$site xMin] + [$site xMax]) / 2}]
+    set latch_y [ord::microns_to_dbu [expr {$die_height - $core_margin - 1.0}]]
 
-    # A segment never ends on a ring node flop, which runs on ring_clk outside test mode, so that its latch and
-    # the pin after it stay in the core clock domain. Nor does it end on a synchronizer stage, whose output must
-    # reach its next stage alone.
-    set end [expr {[llength $members] - 1}]
-    while {$end >= 0} {
+    # A segment neither starts nor ends on a ring node flop, which runs on ring_clk outside test mode, so that the
+    # tile's lockup latch before it and the latch after it stay in the core clock domain. Nor does it end on a
+    # synchronizer stage, whose output must reach its next stage alone.
+    set first 0
+    while {$first < $length && ![on_core_clock [net_of [lindex $members $first 2] CLK]]} {
+        incr first
+    }
+    if {$first == $length} {
+        error "top segment $chain holds no core clock flop"
+    }
+    set members [concat [list [lindex $members $first]] [lreplace $members $first $first]]
+    set end [expr {$length - 1}]
+    while {$end > 0} {
         set inst [lindex $members $end 2]
         if {[on_core_clock [net_of $inst CLK]] && ![string match *sync_stage* [$inst getName]]} {
             break
         }
         incr end -1
     }
-    if {$end < 0} {
-        error "segment $direction $chain holds no flop that can end it"
+    if {$end == 0} {
+        error "top segment $chain holds no flop that can end it"
     }
     set members [concat [lreplace $members $end $end] [list [lindex $members $end]]]
 
-    puts $chains "segment $direction $chain $input_name $output_name $length [expr {$length % 2}]"
+    puts $chains "segment north $chain $input_name $output_name $length [expr {$length % 2}]"
     set previous $input_net
     set position 0
     foreach member $members {
@@ -141,7 +130,7 @@ for {set column 0} {$column < $column_count} {incr column} {
     # The latch goes beside the pin that the segment ends on, on the clock of its last flop. The long wire from the
     # last flop then ends at a latch that borrows time, and only a short wire is left for the half cycle after it.
     set last [lindex $members end 2]
-    set latch_name "scan_lockup_${direction}_$chain"
+    set latch_name "scan_lockup_top_$chain"
     set latch [odb::dbInst_create $block [$db findMaster $kit_lockup_latch] $latch_name]
     [$latch findITerm D] connect $previous
     [$latch findITerm CLK] connect [net_of $last CLK]

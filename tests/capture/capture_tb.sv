@@ -91,6 +91,23 @@ module capture_tb;
     int checked_bits [8];
     int failures = 0;
 
+    // multicycle rules of the constraints: scan_in settles two fast periods
+    // before every rising edge, and scan_out is sampled two fast periods
+    // after one
+    realtime scan_in_changed = 0;
+    realtime last_rise = 0;
+    int rule_breaks = 0;
+
+    always @(scan_in) scan_in_changed = $realtime;
+
+    always @(posedge core_clk) begin
+        if ($realtime - scan_in_changed < 2 * FAST_PERIOD) begin
+            if (rule_breaks == 0) $display("CAPTURE multicycle: scan_in changed %0t before a rising edge", $realtime - scan_in_changed);
+            rule_breaks++;
+        end
+        last_rise = $realtime;
+    end
+
     initial begin
         // reset in test mode with slow pulses, then leave the core running
         repeat (8) pulse(SLOW_PERIOD);
@@ -102,6 +119,15 @@ module capture_tb;
         scan_en = 1'b1;
         repeat (3) pulse(SLOW_PERIOD);
         for (int shift = 0; shift < SHIFTS; shift++) begin
+            if (shift == 10 && $test$plusargs("late_scan_in")) begin
+                #(SLOW_PERIOD / 2 - FAST_PERIOD / 2);
+                for (int chain = 0; chain < CHAINS; chain++) scan_in[chain] = load_bit(chain, shift);
+                #(FAST_PERIOD / 2);
+                core_clk = 1'b1;
+                #(SLOW_PERIOD / 2);
+                core_clk = 1'b0;
+                continue;
+            end
             for (int chain = 0; chain < CHAINS; chain++) scan_in[chain] = load_bit(chain, shift);
             if (shift == SHIFTS - 2) scan_en = 1'b0;
             pulse(SLOW_PERIOD);
@@ -125,6 +151,10 @@ module capture_tb;
         // unload, sampled before each rising edge
         for (int shift = 0; shift < SHIFTS; shift++) begin
             #(SLOW_PERIOD / 2);
+            if ($realtime - last_rise < 2 * FAST_PERIOD) begin
+                if (rule_breaks == 0) $display("CAPTURE multicycle: scan_out sampled %0t after a rising edge", $realtime - last_rise);
+                rule_breaks++;
+            end
             for (int chain = 0; chain < CHAINS; chain++) begin
                 unloaded[chain] = {unloaded[chain], scan_out[chain] === 1'b1 ? "1" : scan_out[chain] === 1'b0 ? "0" : "x"};
                 if (EXPECT[chain][shift] != "-") begin
@@ -149,6 +179,10 @@ module capture_tb;
             $display("CAPTURE tile %0d checked %0d mismatches %0d %s", tile, checked_bits[tile], mismatches[tile],
                      mismatches[tile] == 0 && checked_bits[tile] == 512 ? "pass" : "fail");
             if (mismatches[tile] != 0 || checked_bits[tile] != 512) failures++;
+        end
+        if (rule_breaks != 0) begin
+            $display("CAPTURE multicycle rules broken %0d times", rule_breaks);
+            failures++;
         end
         if ($test$plusargs("dump")) begin
             for (int chain = 0; chain < CHAINS; chain++) $display("UNLOAD %0d %s", chain, unloaded[chain]);

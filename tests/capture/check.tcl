@@ -26,7 +26,7 @@ if {[catch {open $log_file} channel]} {
 foreach line $lines {
     if {[regexp {^CAPTURE tile (\d) checked 512 mismatches 0 pass$} $line -> tile]} {
         set passed($tile) 1
-    } elseif {[regexp {^CAPTURE (tile|FAIL)} $line]} {
+    } elseif {[regexp {^CAPTURE (tile|FAIL|multicycle)} $line]} {
         lappend problems $line
     }
 }

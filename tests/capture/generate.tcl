@@ -57,23 +57,21 @@ proc read_segments {file_name directions} {
     return $segments
 }
 
-set top_segments [read_segments $top_file {first last}]
+set top_segments [read_segments $top_file {north}]
 set tile_segments [read_segments $tile_file {down up}]
 
 for {set index 0} {$index < $chain_count} {incr index} {
-    foreach key [list "first $index" "last $index"] {
-        if {![dict exists $top_segments $key]} {
-            fail "$top_file: no segment $key"
-        }
+    if {![dict exists $top_segments "north $index"]} {
+        fail "$top_file: no segment north $index"
     }
     foreach key [list "down $index" "up $index"] {
         if {![dict exists $tile_segments $key]} {
             fail "$tile_file: no segment $key"
         }
     }
-    if {[dict get $top_segments "first $index" output] ne "g_tile\[0\].u_tile/scan_down_in\[$index\]"
-            || [dict get $top_segments "last $index" input] ne "g_tile\[0\].u_tile/scan_up_out\[$index\]"} {
-        fail "$top_file: chain $index does not pass through tile 0"
+    if {[dict get $top_segments "north $index" input] ne "g_tile\[0\].u_tile/scan_up_out\[$index\]"
+            || [dict get $top_segments "north $index" output] ne "scan_out\[$index\]"} {
+        fail "$top_file: chain $index does not end from tile 0 at scan_out"
     }
 }
 
@@ -110,20 +108,20 @@ proc capture_value {tile instance} {
     return -1
 }
 
-# each chain from scan_in: the top segment, down tiles 0 to 7, up tiles 7 to 0
-# and the last top segment. Polarity counts the inversions from scan_in to a
+# each chain from scan_in: down tiles 0 to 7, up tiles 7 to 0 and the top
+# segment. Polarity counts the inversions from scan_in to a
 # flop's QN.
 set lengths {}
 set checked 0
 for {set index 0} {$index < $chain_count} {incr index} {
-    set parts [list [list -1 [dict get $top_segments "first $index"]]]
+    set parts {}
     for {set tile 0} {$tile < $tile_count} {incr tile} {
         lappend parts [list $tile [dict get $tile_segments "down $index"]]
     }
     for {set tile [expr {$tile_count - 1}]} {$tile >= 0} {incr tile -1} {
         lappend parts [list $tile [dict get $tile_segments "up $index"]]
     }
-    lappend parts [list -1 [dict get $top_segments "last $index"]]
+    lappend parts [list -1 [dict get $top_segments "north $index"]]
 
     set polarity 0
     set places {}
