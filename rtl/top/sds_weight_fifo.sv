@@ -87,7 +87,6 @@ module sds_weight_fifo (
     logic [255:0] column_rdata [4];
     logic [511:0] macro_wdata;
 
-    logic         skid_clk [2];
     logic         pin_wdata_clk;
     logic         line_clk;
     logic         wl_clk;
@@ -166,18 +165,26 @@ module sds_weight_fifo (
         end
     end
 
+    // skid entries
+    // Each entry has a gate per 64-bit slice. The enable comes from dma_valid
+    // late in the cycle, and one gate for all 512 flops sat too far up the
+    // clock tree to meet it.
     for (genvar entry = 0; entry < 2; entry++) begin : g_skid
-        sds_clock_gate u_gate (
-            .clk        (clk),
-            .enable     (dma_push && skid_write_slot_q == 1'(entry)),
-            .test_enable(scan_en),
-            .gated_clk  (skid_clk[entry])
-        );
-
         logic [511:0] data_q;
 
-        always_ff @(posedge skid_clk[entry]) begin
-            data_q <= dma_data;
+        for (genvar slice = 0; slice < 8; slice++) begin : g_slice
+            logic slice_clk;
+
+            sds_clock_gate u_gate (
+                .clk        (clk),
+                .enable     (dma_push && skid_write_slot_q == 1'(entry)),
+                .test_enable(scan_en),
+                .gated_clk  (slice_clk)
+            );
+
+            always_ff @(posedge slice_clk) begin
+                data_q[64 * slice +: 64] <= dma_data[64 * slice +: 64];
+            end
         end
 
         assign skid_data[entry] = data_q;
