@@ -13,11 +13,12 @@ set_wire_rc -clock -layer M5
 estimate_parasitics -placement
 report_scenes 12_repair_first
 
-# setup at the slow corner, hold at both, with a hold margin of 6 ps over the constraints' own 8 ps
+# setup at the slow corner with 10 ps in hand, hold at both with 6 ps over the constraints' own 8 ps
+set setup_margin 10
 set hold_margin 6
 repair_design
-repair_timing -setup
-repair_timing -hold -hold_margin $hold_margin
+repair_timing -setup -setup_margin $setup_margin
+with_hold_cells {repair_timing -hold -hold_margin $hold_margin}
 detailed_placement
 check_placement -verbose
 

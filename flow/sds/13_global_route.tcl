@@ -17,10 +17,11 @@ report_scenes 13_global_route_first
 # Slew and load were repaired after the tree, and a second pass here only adds buffers against crosstalk, which no
 # limit asks for. Hold buffers are capped at 3% of the cells, because the clock crosses the tile field through the
 # edge bands, where uncapped hold repair filled the rows and overflowed the routes.
+set setup_margin 10
 set hold_margin 6
 global_route -start_incremental
-repair_timing -setup
-repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 3 -warn_on_max_buffer_count
+repair_timing -setup -setup_margin $setup_margin
+with_hold_cells {repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 3 -warn_on_max_buffer_count}
 detailed_placement
 global_route -end_incremental -congestion_report_file $build/reports/13_global_route_congestion.rpt
 check_placement -verbose

@@ -2,8 +2,11 @@ source flow/common/stage.tcl
 source flow/sds/settings.tcl
 source flow/sds/corners.tcl
 
+source tools/layout_hooks.tcl
+
 open_top 15_fill
 check_placement -verbose
+count_route_violations $build/reports/16_final_drc.rpt
 save_stage 16_final
 write_def $build/final.def
 write_verilog $build/final.v

@@ -11,6 +11,24 @@ set_routing_layers -signal $min_routing_layer-$max_routing_layer
 # This also builds the buffer trees of the scan enable nets.
 estimate_parasitics -placement
 buffer_ports -buffer_cell $port_buffer
+
+# Every port keeps its buffer through the later repairs, which otherwise
+# remove some of them as redundant.
+set port_buffers 0
+foreach bterm [[ord::get_db_block] getBTerms] {
+    set net [$bterm getNet]
+    if {$net eq "NULL"} {
+        continue
+    }
+    foreach iterm [$net getITerms] {
+        set inst [$iterm getInst]
+        if {[[$inst getMaster] getName] eq $port_buffer} {
+            $inst setDoNotTouch 1
+            incr port_buffers
+        }
+    }
+}
+puts "port buffers kept: $port_buffers"
 repair_design
 detailed_placement
 

@@ -33,10 +33,13 @@ for {set k 0} {$k < 8} {incr k} {
 set tile_field_top [expr {$tile_y(0) + $tile_height}]
 
 # macro field, macro row 0 to the north
+# Rows stand 0.288 um apart, so that the wire to a macro's lowest pin keeps its spacing from the macro below, and
+# every row keeps the first row's place on the 0.192 um grid.
+set macro_row_pitch [expr {$macro_height + $macro_row_gap}]
 set macro_field_y [snap_up [expr {$tile_field_top + $tile_to_macro_gap}] $track_y]
-set macro_field_top [expr {$macro_field_y + 8 * $macro_height}]
+set macro_field_top [expr {$macro_field_y + 8 * $macro_row_pitch - $macro_row_gap}]
 for {set row 0} {$row < 8} {incr row} {
-    set macro_row_y($row) [expr {$macro_field_y + (7 - $row) * $macro_height}]
+    set macro_row_y($row) [expr {$macro_field_y + (7 - $row) * $macro_row_pitch}]
 }
 set macro_west_x $core_margin
 set macro_east_x [expr {$die_width - $core_margin - $macro_width}]

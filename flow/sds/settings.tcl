@@ -18,6 +18,7 @@ set bottom_margin 5.0
 set tile_channel_max 10.0
 set tile_to_macro_gap 10.0
 set macro_to_block_gap 2.0
+set macro_row_gap 0.288
 set top_block_height 90.0
 
 # macro and tile halos
