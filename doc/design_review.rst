@@ -4,8 +4,9 @@ Design review
 The architecture was reviewed before any design work, and the Interface
 specification once more before the RTL. Every finding is a failing case
 worked through the design. Findings O, L and B come from the architecture
-review (ordinary operation, limits and mode changes, budgets), and S1 to S6
-from the review of the Interface specification. The fixes are in the
+review (ordinary operation, limits and mode changes, budgets), S1 to S6
+from the review of the Interface specification, and P1 to P5 from the review
+of the changes that the first routed pass made to the plan. The fixes are in the
 specification and the Interface specification. Run names in backquotes are
 bench runs, and the others are runs of the flow or of the project's own
 scripts.
@@ -150,11 +151,9 @@ scripts.
        of a tile's path, taken off at the tile-field split and run back
        north. As built, the copy put the top's registers about 350 ps after
        the tiles', because its tap lay 770 um from the top block, so the
-       branch is taken off where the trunk leaves the macro field. This
-       changes the plan's clocking and has not been reviewed yet.
+       branch is taken off where the trunk leaves the macro field (P1).
      - flat timing after clock tree synthesis, port-register arrivals
-       against the mean at SS and FF (67.0 ps at SS and 62.5 ps at FF with
-       global routes, against 30 ps: open)
+       against the mean at SS and FF
    * - B4
      - In launch-on-capture each tile's second scan-enable stage must take
        the raised scan enable at the capture edge, 1.0 ns after the first
@@ -229,3 +228,54 @@ scripts.
        ``LOADER_LATENCY``.
      - ``swap_load`` with the loader at 0 and at ``LOADER_LATENCY``,
        Integration notes
+   * - P1
+     - The top's branch is taken off where the trunk leaves the macro
+       field. Taking a tile's inner latency as its model's mean (154 ps at
+       SS) hides its spread of 147 to 190 ps: a port register at 190 ps in
+       the latest tile would lie 56 ps after the top's mean at SS and 46 ps
+       at FF.
+     - low
+     - The spread is that of all tile registers, most of them skew flops.
+       The tile's sign-off bounds the skew between its own port registers
+       (7.3 ps), so a tile's port registers lie within 4 ps of its model's
+       figure. The change from the plan stands.
+     - tile sign-off port-register skew, flat timing after routing
+   * - P2
+     - The core grid's M7 runs on over the tiles in place of a dense M7 of
+       their own.
+     - none
+     - Sound: M7 carries current only between the 6 um M8 pitch and the
+       tiles' M6 straps, so the drop it adds is far below the top's share.
+     - sign-off IR at the top
+   * - P3
+     - Tile inputs hold 100 ps (bank) and 50 ps (command) before the edge.
+       The loss at the top is 0.05 x (547 + 571) + 24 = 80 ps, not 50 to
+       70, and tile outputs to top ports still need about 58 ps of
+       clock-to-port at FF, where the tile promises 21.6 ps, so their hold
+       falls to the top's repair in the edge bands.
+     - low
+     - The input margin holds with 30 ps to spare. The output paths are
+       left to the top's hold repair, which meets hold in every mode after
+       routing without overflow.
+     - sign-off slack at the top, hold at FF
+   * - P4
+     - The chain now ends in a lockup latch beside ``scan_out``, which
+       changes about 5.6 to 5.9 ns after a rising edge in shift. The bench
+       rule (a strobe at least 2 ns after a rising edge) allows a strobe
+       before that change, which sees the previous bit.
+     - low
+     - The integration notes give the strobe from 7 ns after a rising edge
+       to the next one, and the benches strobe just before the next edge.
+     - launch-on-capture and chain simulations
+   * - P5
+     - A clock gate for each 64-bit slice of a skid entry in place of one
+       for 512 flops. Tree depth after a gate falls with the log of its
+       sinks, so the gain was reckoned at about 52 ps against the 87 ps
+       miss, and the 16 gates add a buffer level on ``dma_push``.
+     - medium
+     - The routed top's worst path here is a skid data flop at -3.0 ps at
+       SS in the flow's own one-corner timing, and sign-off's worst setup
+       paths lie on the bank inputs instead. Taking ``dma_valid`` off the
+       gate enable stays the fix should a later layout miss it.
+     - sign-off slack at the top, ``dma`` bench run
+

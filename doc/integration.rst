@@ -228,6 +228,13 @@ gives the launch and capture pulses 1.0 ns apart. The chain definitions give
 the polarity of every flop, because ASAP7 scan flops have only an inverting
 output.
 
+Each chain ends in a lockup latch beside its ``scan_out`` pin, which is
+transparent while ``core_clk`` is low, so ``scan_out`` changes about 6 ns
+after a rising edge in shift. The tester strobes it from 7 ns after a rising
+edge up to the next one, and changes ``scan_in`` at least 2 ns before a
+rising edge. The constraints give both ports a second cycle at 1.0 ns on the
+strength of these rules.
+
 Power
 -----
 

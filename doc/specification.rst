@@ -13,6 +13,10 @@ loader and decides when each tile is swapped in.
 What is seen at the ports and registers is given in the Interface
 specification. This document describes how the block is built to meet it.
 
+The RTL is frozen at commit 322575b. A later RTL change needs a reason from
+a report, a review or a failing test. At the freeze the outline is
+120.204 x 1,517.670 um, with each tile at 57.5% utilization after routing.
+
 .. list-table:: Targets
    :header-rows: 1
 
@@ -421,16 +425,18 @@ Test
 Scan chains
 ~~~~~~~~~~~
 
-There are 32 chains. Chain i runs from ``scan_in[i]`` through a top segment,
+There are 32 chains. Chain i runs from ``scan_in[i]`` straight into tile 0,
 down through tiles 0 to 7 (``scan_down_*``), back up through tiles 7 to 0
-(``scan_up_*``) and through a last top segment to ``scan_out[i]``. A
-top-level wire joins tile 7's ``scan_down_out[i]`` to its ``scan_up_in[i]``.
-Every tile therefore contains 64 segments, and each chain has 18: 16 in the
-tiles and 2 in the top.
+(``scan_up_*``) and through one top segment from tile 0's ``scan_up_out[i]``
+to ``scan_out[i]``. A top-level wire joins tile 7's ``scan_down_out[i]`` to
+its ``scan_up_in[i]``. Every tile therefore contains 64 segments, and each
+chain has 17: 16 in the tiles and 1 in the top. ``scan_in`` reaches tile 0 as
+the RTL connects it, so the equivalence proofs compare tile 0's scan inputs
+unchanged.
 
 Every segment ends in a lockup latch (``DLLx1``, transparent while
 ``core_clk`` is low), so each crossing between instances passes through one.
-That is 64 latches in each tile and 64 in the top. A latch holds the data for
+That is 64 latches in each tile and 32 in the top. A latch holds the data for
 the low half of the clock, which gives a crossing half a period of hold margin
 against skew between instances, 5 ns in shift.
 
@@ -438,13 +444,21 @@ Chains are stitched by placement after the first global placement, so each
 segment links flops that lie near each other. The 64 segments of a tile
 are equal within one flop, and the top segments make up the rest, so the
 chains' lengths agree within 1%. At placement a tile holds 10,241 scan flops
-in segments of 160 (one of 161) and the top 4,991 in segments of 77 and 78.
-A chain therefore holds 2,715 to 2,724 flops (0.33% apart), which is a
-27.2 us load at 100 MHz. The TAP, the reset synchronizers, the scan-enable
+in segments of 160 (one of 161) and the top's segments take the rest, so a
+chain holds about 2,720 flops, which is a 27.2 us load at 100 MHz. A top
+segment neither starts nor ends on a ring-node flop, which runs on
+``ring_clk`` outside test mode. The TAP, the reset synchronizers, the scan-enable
 stages and the BIST request synchronizer are not scanned. The first stage of
 that synchronizer takes the TAP's request on ``tck``, which stays
 asynchronous in test mode. ASAP7 scan flops have only an inverting output,
 so the chain definitions give each flop's polarity.
+
+``scan_in`` and ``scan_out`` are driven and strobed only while shifting at
+10 ns, so in ``func``, ``capture`` and ``bist`` their port paths get a second
+cycle for setup, with hold at the launch edge. The launch-on-capture
+testbench asserts both rules: ``scan_in`` never changes within two fast
+periods before a rising edge, and ``scan_out`` is sampled no sooner than two
+fast periods after one.
 
 Scan enable and launch-on-capture
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -690,8 +704,9 @@ Layers
      - M1 to M7
      - M7, M8 and M9 mesh, M5 straps over the macros
 
-M7 over the tiles is almost wholly power, since only the clock trunk, scan
-enable, reset and a few tens of other nets need it there.
+The core grid's M7 straps run on over the tiles and drop onto the tiles' M6
+pin straps, with the gaps between straps free for the clock trunk, scan
+enable, reset and the other nets that cross the tile field.
 
 Clocking
 --------
@@ -711,16 +726,38 @@ FF while the buffers' delay about halves, so a branch matched by buffers alone
 at SS would arrive 70 to 100 ps early at FF. A copied path scales with the
 corner exactly as the tiles' paths do.
 
-As built in the first routed pass, the copied branch put its tap at the
-south end of the macro field, 770 um from the top block, and the top's own
-tree then took about 500 ps at SS, so the top's registers came about 350 ps
-after the tiles'. The branch is therefore taken off where the trunk leaves
-the macro field, two stages above the split, which gives the top's registers
-about as much wire from the root as a tile's registers. Because the tile
-grid's M7 straps leave no M7 track over the tiles, the trunk below the macro
-field is routed round them in the edge bands, and the port registers then lie
-up to 67 ps from the mean. This departure from the plan is open, together
-with an M7 corridor over the tiles.
+As built, the branch is taken off where the trunk leaves the macro field,
+two stages above the split, and not at the split. A copy of a tile's path
+put its tap at the south end of the macro field, 770 um from the top block,
+and the top's own tree then took about 500 ps at SS against 147 to 190 ps
+inside a tile, so the top's registers came about 350 ps after the tiles'.
+From the higher tap the top's registers have about as much wire from the
+root as a tile's registers. The trunk and the tile tree run on M7 over the
+tiles, between the grid's straps.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Corner
+     - Mean of the top's registers (ps)
+     - Tile clock pins (ps)
+     - Tile inner latency (ps)
+     - Tile registers against the top's mean (ps)
+   * - SS
+     - 779
+     - 615 to 626
+     - 154
+     - -10 to +1
+   * - FF
+     - 541
+     - 446 to 457
+     - 95
+     - 0 to +11
+
+The figures are from the routed and extracted top at commit 22194fb, one
+corner a session, with each tile's inner latency from its timing model and
+each tile pin taken midway between its early and late arrival. The change from the
+plan's copied branch is listed in the review table.
 
 Every register on a port path, in the top and in all eight tiles, must be
 clocked within 30 ps of the mean arrival at SS and at FF. The sign-off command
@@ -892,6 +929,19 @@ channel and 30 ps of offset at each tile, the path needs
 (970 - out) + (970 - in) + 10 + 60 <= 970, so the two budgets must add to at
 least 1,040 ps. They add to 1,050.
 
+The minimum input delays of the bank inputs (``ub_rdata``) are -100 ps and
+of the command inputs (``cmd_in_*``) -50 ps, so the tile holds these inputs
+before its own edge. The top's tree reaches a tile pin 0.46 to 0.48 ns after
+the root at FF. Sign-off's 5% early and late derates credit no common path
+between the top's reference register and a tile, so a path from a top input
+port into a tile loses 0.1 x 0.55 ns of hold, about 55 ps, and the 8 ps
+uncertainty and up to 25 ps between a tile's registers and the top's mean
+come on top. A command input comes from a register of the tile above, whose
+own clock-to-output path counts, and needs half as much. Scan inputs come
+from a lockup latch, and the reset and scan-enable stage inputs have a long
+budget that 100 ps of hold at FF would take three times over at SS, so these
+keep 0 and the top repairs their few nets.
+
 A scan segment leaves its tile through a lockup latch that opens on the
 falling edge, 500 ps into the cycle. The output side keeps
 970 - 300 - 500 = 170 ps for the latch and the output buffer, and the input
@@ -946,7 +996,11 @@ hold 1,720.
 entries), so every larger depth moves the total further from 224,000.
 
 The counts are taken before clock tree synthesis, hold repair and routing,
-which will add cells at both levels. The share of SLVT cells is 0.2% in the
+which add cells at both levels. At the RTL freeze (commits c8e2b72 and
+22194fb) a placed tile holds 25,252 cells and 1,204 taps, and the placed top
+58,381 cells, 24 blocks and 18,734 taps, so the block has 288,787 placed
+instances, or 260,421 without taps. After routing a tile holds 28,711 cells,
+3,474 of them delay cells for hold, and the top 63,585. The share of SLVT cells is 0.2% in the
 tile's synthesis and 0.0% once placed, and 6.5% in the top's synthesis,
 against the specification's 28%.
 

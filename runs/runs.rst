@@ -230,6 +230,26 @@ with the routed, extracted layout (hold at FF). Synthesis rows give no timing, b
      - 14
      -
      - Top clock trunk, routing and first whole sign-off
+   * - tile sign-off run 5
+     - c8e2b72
+     - whole run, SIGNOFF PASS, 57.5% utilization
+     - +21.8
+     - 0
+     - +8.3
+     - 0
+     - 0
+     - 4,995.9
+     - Second routed pass
+   * - top second routed pass
+     - 22194fb
+     - whole run, SIGNOFF FAIL; misses in signoff/pending
+     - -13.9
+     - -940
+     - +5.3
+     - 0
+     - 64
+     -
+     - Second routed pass
 
 The tile's area is its placed cell area in a core of 8,748 um2. The top's is
 the placed area of its cells, macros and tiles, 70% of its core.
