@@ -7,6 +7,12 @@ proc build_clock_tree {max_skew args} {
     clock_tree_synthesis {*}$args -max_skew $max_skew
 }
 
+# clock tree with bounds on skew and on the slew at the registers' clock
+# pins, which the tree builder aims to meet with margin
+proc build_clock_tree_sharp {max_skew max_sink_slew args} {
+    clock_tree_synthesis {*}$args -max_skew $max_skew -max_sink_slew $max_sink_slew
+}
+
 # crowded places from a trial route without timing, worst first
 proc report_crowding {report} {
     check_routability -report_file $report
