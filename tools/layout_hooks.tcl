@@ -31,6 +31,15 @@ proc repair_routed {rules setup_margin hold_margin} {
     repair_routed_timing -setup_margin $setup_margin -hold_margin $hold_margin
 }
 
+# ECO round on the routed database: only ends that miss hold get hold cells,
+# slew keeps a share of each limit in hand, at most two rounds, each undone
+# if it loses more than it wins
+proc repair_routed_eco {rules setup_margin slew_margin} {
+    set_extraction_rules_file $rules
+    repair_routed_timing -rounds 2 -setup_margin $setup_margin -hold_margin 0 \
+        -hold_args {-hold_missed_only} -design_args [list -slew_margin $slew_margin]
+}
+
 # violations of the routed database, without routing
 proc count_route_violations {report} {
     detailed_route -check_only -output_drc $report
