@@ -7,12 +7,6 @@ proc build_clock_tree {max_skew args} {
     clock_tree_synthesis {*}$args -max_skew $max_skew
 }
 
-# clock tree with bounds on skew and on the slew at the registers' clock
-# pins, which the tree builder aims to meet with margin
-proc build_clock_tree_sharp {max_skew max_sink_slew args} {
-    clock_tree_synthesis {*}$args -max_skew $max_skew -max_sink_slew $max_sink_slew
-}
-
 # crowded places from a trial route without timing, worst first
 proc report_crowding {report} {
     check_routability -report_file $report
@@ -31,13 +25,15 @@ proc repair_routed {rules setup_margin hold_margin} {
     repair_routed_timing -setup_margin $setup_margin -hold_margin $hold_margin
 }
 
-# ECO round on the routed database: only ends that miss hold get hold cells,
-# slew keeps a share of each limit in hand, at most two rounds, each undone
-# if it loses more than it wins
-proc repair_routed_eco {rules setup_margin slew_margin} {
+# ECO round on the routed database: setup by threshold swaps and sizes
+# alone, which leave the wires in place, and hold cells only at ends that
+# miss; slew and load are repaired only when a limit is broken, at most two
+# rounds, each undone if it loses more than it wins
+proc repair_routed_eco {rules setup_margin repair_limits} {
     set_extraction_rules_file $rules
+    set limits [expr {$repair_limits ? {} : {-skip_design}}]
     repair_routed_timing -rounds 2 -setup_margin $setup_margin -hold_margin 0 \
-        -hold_args {-hold_missed_only} -design_args [list -slew_margin $slew_margin]
+        -repair_args {-sequence {vt_swap size}} -hold_args {-hold_missed_only} {*}$limits
 }
 
 # violations of the routed database, without routing
