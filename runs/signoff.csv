@@ -19,15 +19,15 @@ sds_tile,bench_workload_end_ns,6786.5
 sds_tile,bench_workload_loads_at_guard,3
 sds_tile,bench_workload_start_ns,2945.5
 sds_tile,bench_workload_window_cycles,3841
-sds_tile,cell_area_um2,4906.75
+sds_tile,cell_area_um2,4913.84
 sds_tile,core_area_um2,8748
 sds_tile,die_area_um2,9160.91
 sds_tile,excepted_endpoints,0
 sds_tile,exceptions,3
-sds_tile,hold_slack_ns,0.008311
+sds_tile,hold_slack_ns,0.009429
 sds_tile,period_ns,1
-sds_tile,power_mw,18.1305
-sds_tile,setup_slack_ns,0.027609
+sds_tile,power_mw,17.9638
+sds_tile,setup_slack_ns,0.028277
 sds_tile,synth_cells,23268
 sds_tile,timed_endpoints,73982
-sds_tile,wire_length_um,118754
+sds_tile,wire_length_um,119083

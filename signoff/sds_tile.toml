@@ -39,7 +39,7 @@ reason = "each scan segment ends in a lockup latch that is transparent while the
 
 [[timing.port]]
 name = ["ub_rdata*", "ub_req", "ub_addr*"]
-input_ns = [-0.1, 0.47]
+input_ns = [-0.04, 0.47]
 output_ns = [0.0, 0.47]
 
 [[timing.port]]
@@ -48,7 +48,7 @@ output_ns = [0.0, 0.42]
 
 [[timing.port]]
 name = "cmd_*"
-input_ns = [-0.05, 0.525]
+input_ns = [0.0, 0.525]
 output_ns = [0.0, 0.525]
 
 [[timing.port]]

@@ -12,17 +12,20 @@ source /opt/signoff/sdc.tcl
 set outside [at_mean_arrival core_clk]
 
 # hold at the inputs
-# The top's tree reaches a tile pin about 0.7 ns after the root at FF. With
-# 5% early and late derates and no common path credited between the top's
-# reference register and the tile, a path into the tile then loses about
-# 70 ps of hold at the top, so the bank inputs hold 100 ps before the edge.
-# Command inputs come from the tile above, whose clock-to-output carries its
-# own register, and hold 50 ps. Scan inputs come from a lockup latch, which opens half a
-# cycle later. The reset and scan-enable stages have a long budget, which
-# 100 ps of hold at FF would take three times over at SS, so their two nets
-# are repaired at the top.
-set input_hold -100
-set command_hold -50
+# The top times a tile input from its port budgets, whose reference register
+# is clocked early while the tile is clocked late, with no common path
+# credited at the tile's edge: about 10% of the 0.54 ns insertion at FF.
+# Measured on the routed top of the second pass, the bank inputs held
+# 75.0 ps above their checks at FF (worst of 4,096 tile pins) with the tile
+# padded for 100 ps before the edge, and the command inputs 104.8 ps (worst of
+# 344) with the tile padded for 50 ps. The tile now pads for 40 ps and 0 ps,
+# which leaves about 15 ps and 55 ps at the top for the difference between
+# the tile's views and flat timing. Scan inputs come from a lockup latch,
+# which opens half a cycle later. The reset and scan-enable stages have a
+# long budget, which 100 ps of hold at FF would take three times over at SS,
+# so their two nets are repaired at the top.
+set input_hold -40
+set command_hold 0
 
 # bank port, west edge
 set bank_inputs [get_ports ub_rdata*]
