@@ -131,101 +131,105 @@ reason = "fail mask and first failing address are stable once done or refused is
 
 [power]
 mode = "func"
-# bump sources: nine points on each 16 um pad of the 50 um grid, as drawn by flow/sds/outline.tcl
+# bump sources: nine points on the M9 fingers under each 16 um pad of the 50 um grid, a copy of what the top's
+# power-grid stage (flow/sds/5_pdn.tcl) writes; make bump-sources checks the copy, scripts/bump_sources.py write renews it
+# bump sources begin
 sources.VDD = [
-    ["M9", 4.769, 2.422], ["M9", 4.769, 7.755], ["M9", 4.769, 13.088], ["M9", 10.102, 2.422], ["M9", 10.102, 7.755], ["M9", 10.102, 13.088], ["M9", 15.435, 2.422], ["M9", 15.435, 7.755], ["M9", 15.435, 13.088],
-    ["M9", 104.769, 2.422], ["M9", 104.769, 7.755], ["M9", 104.769, 13.088], ["M9", 110.102, 2.422], ["M9", 110.102, 7.755], ["M9", 110.102, 13.088], ["M9", 115.435, 2.422], ["M9", 115.435, 7.755], ["M9", 115.435, 13.088],
-    ["M9", 54.769, 52.422], ["M9", 54.769, 57.755], ["M9", 54.769, 63.088], ["M9", 60.102, 52.422], ["M9", 60.102, 57.755], ["M9", 60.102, 63.088], ["M9", 65.435, 52.422], ["M9", 65.435, 57.755], ["M9", 65.435, 63.088],
-    ["M9", 4.769, 102.422], ["M9", 4.769, 107.755], ["M9", 4.769, 113.088], ["M9", 10.102, 102.422], ["M9", 10.102, 107.755], ["M9", 10.102, 113.088], ["M9", 15.435, 102.422], ["M9", 15.435, 107.755], ["M9", 15.435, 113.088],
-    ["M9", 104.769, 102.422], ["M9", 104.769, 107.755], ["M9", 104.769, 113.088], ["M9", 110.102, 102.422], ["M9", 110.102, 107.755], ["M9", 110.102, 113.088], ["M9", 115.435, 102.422], ["M9", 115.435, 107.755], ["M9", 115.435, 113.088],
-    ["M9", 54.769, 152.422], ["M9", 54.769, 157.755], ["M9", 54.769, 163.088], ["M9", 60.102, 152.422], ["M9", 60.102, 157.755], ["M9", 60.102, 163.088], ["M9", 65.435, 152.422], ["M9", 65.435, 157.755], ["M9", 65.435, 163.088],
-    ["M9", 4.769, 202.422], ["M9", 4.769, 207.755], ["M9", 4.769, 213.088], ["M9", 10.102, 202.422], ["M9", 10.102, 207.755], ["M9", 10.102, 213.088], ["M9", 15.435, 202.422], ["M9", 15.435, 207.755], ["M9", 15.435, 213.088],
-    ["M9", 104.769, 202.422], ["M9", 104.769, 207.755], ["M9", 104.769, 213.088], ["M9", 110.102, 202.422], ["M9", 110.102, 207.755], ["M9", 110.102, 213.088], ["M9", 115.435, 202.422], ["M9", 115.435, 207.755], ["M9", 115.435, 213.088],
-    ["M9", 54.769, 252.422], ["M9", 54.769, 257.755], ["M9", 54.769, 263.088], ["M9", 60.102, 252.422], ["M9", 60.102, 257.755], ["M9", 60.102, 263.088], ["M9", 65.435, 252.422], ["M9", 65.435, 257.755], ["M9", 65.435, 263.088],
-    ["M9", 4.769, 302.422], ["M9", 4.769, 307.755], ["M9", 4.769, 313.088], ["M9", 10.102, 302.422], ["M9", 10.102, 307.755], ["M9", 10.102, 313.088], ["M9", 15.435, 302.422], ["M9", 15.435, 307.755], ["M9", 15.435, 313.088],
-    ["M9", 104.769, 302.422], ["M9", 104.769, 307.755], ["M9", 104.769, 313.088], ["M9", 110.102, 302.422], ["M9", 110.102, 307.755], ["M9", 110.102, 313.088], ["M9", 115.435, 302.422], ["M9", 115.435, 307.755], ["M9", 115.435, 313.088],
-    ["M9", 54.769, 352.422], ["M9", 54.769, 357.755], ["M9", 54.769, 363.088], ["M9", 60.102, 352.422], ["M9", 60.102, 357.755], ["M9", 60.102, 363.088], ["M9", 65.435, 352.422], ["M9", 65.435, 357.755], ["M9", 65.435, 363.088],
-    ["M9", 4.769, 402.422], ["M9", 4.769, 407.755], ["M9", 4.769, 413.088], ["M9", 10.102, 402.422], ["M9", 10.102, 407.755], ["M9", 10.102, 413.088], ["M9", 15.435, 402.422], ["M9", 15.435, 407.755], ["M9", 15.435, 413.088],
-    ["M9", 104.769, 402.422], ["M9", 104.769, 407.755], ["M9", 104.769, 413.088], ["M9", 110.102, 402.422], ["M9", 110.102, 407.755], ["M9", 110.102, 413.088], ["M9", 115.435, 402.422], ["M9", 115.435, 407.755], ["M9", 115.435, 413.088],
-    ["M9", 54.769, 452.422], ["M9", 54.769, 457.755], ["M9", 54.769, 463.088], ["M9", 60.102, 452.422], ["M9", 60.102, 457.755], ["M9", 60.102, 463.088], ["M9", 65.435, 452.422], ["M9", 65.435, 457.755], ["M9", 65.435, 463.088],
-    ["M9", 4.769, 502.422], ["M9", 4.769, 507.755], ["M9", 4.769, 513.088], ["M9", 10.102, 502.422], ["M9", 10.102, 507.755], ["M9", 10.102, 513.088], ["M9", 15.435, 502.422], ["M9", 15.435, 507.755], ["M9", 15.435, 513.088],
-    ["M9", 104.769, 502.422], ["M9", 104.769, 507.755], ["M9", 104.769, 513.088], ["M9", 110.102, 502.422], ["M9", 110.102, 507.755], ["M9", 110.102, 513.088], ["M9", 115.435, 502.422], ["M9", 115.435, 507.755], ["M9", 115.435, 513.088],
-    ["M9", 54.769, 552.422], ["M9", 54.769, 557.755], ["M9", 54.769, 563.088], ["M9", 60.102, 552.422], ["M9", 60.102, 557.755], ["M9", 60.102, 563.088], ["M9", 65.435, 552.422], ["M9", 65.435, 557.755], ["M9", 65.435, 563.088],
-    ["M9", 4.769, 602.422], ["M9", 4.769, 607.755], ["M9", 4.769, 613.088], ["M9", 10.102, 602.422], ["M9", 10.102, 607.755], ["M9", 10.102, 613.088], ["M9", 15.435, 602.422], ["M9", 15.435, 607.755], ["M9", 15.435, 613.088],
-    ["M9", 104.769, 602.422], ["M9", 104.769, 607.755], ["M9", 104.769, 613.088], ["M9", 110.102, 602.422], ["M9", 110.102, 607.755], ["M9", 110.102, 613.088], ["M9", 115.435, 602.422], ["M9", 115.435, 607.755], ["M9", 115.435, 613.088],
-    ["M9", 54.769, 652.422], ["M9", 54.769, 657.755], ["M9", 54.769, 663.088], ["M9", 60.102, 652.422], ["M9", 60.102, 657.755], ["M9", 60.102, 663.088], ["M9", 65.435, 652.422], ["M9", 65.435, 657.755], ["M9", 65.435, 663.088],
-    ["M9", 4.769, 702.422], ["M9", 4.769, 707.755], ["M9", 4.769, 713.088], ["M9", 10.102, 702.422], ["M9", 10.102, 707.755], ["M9", 10.102, 713.088], ["M9", 15.435, 702.422], ["M9", 15.435, 707.755], ["M9", 15.435, 713.088],
-    ["M9", 104.769, 702.422], ["M9", 104.769, 707.755], ["M9", 104.769, 713.088], ["M9", 110.102, 702.422], ["M9", 110.102, 707.755], ["M9", 110.102, 713.088], ["M9", 115.435, 702.422], ["M9", 115.435, 707.755], ["M9", 115.435, 713.088],
-    ["M9", 54.769, 752.422], ["M9", 54.769, 757.755], ["M9", 54.769, 763.088], ["M9", 60.102, 752.422], ["M9", 60.102, 757.755], ["M9", 60.102, 763.088], ["M9", 65.435, 752.422], ["M9", 65.435, 757.755], ["M9", 65.435, 763.088],
-    ["M9", 4.769, 802.422], ["M9", 4.769, 807.755], ["M9", 4.769, 813.088], ["M9", 10.102, 802.422], ["M9", 10.102, 807.755], ["M9", 10.102, 813.088], ["M9", 15.435, 802.422], ["M9", 15.435, 807.755], ["M9", 15.435, 813.088],
-    ["M9", 104.769, 802.422], ["M9", 104.769, 807.755], ["M9", 104.769, 813.088], ["M9", 110.102, 802.422], ["M9", 110.102, 807.755], ["M9", 110.102, 813.088], ["M9", 115.435, 802.422], ["M9", 115.435, 807.755], ["M9", 115.435, 813.088],
-    ["M9", 54.769, 852.422], ["M9", 54.769, 857.755], ["M9", 54.769, 863.088], ["M9", 60.102, 852.422], ["M9", 60.102, 857.755], ["M9", 60.102, 863.088], ["M9", 65.435, 852.422], ["M9", 65.435, 857.755], ["M9", 65.435, 863.088],
-    ["M9", 4.769, 902.422], ["M9", 4.769, 907.755], ["M9", 4.769, 913.088], ["M9", 10.102, 902.422], ["M9", 10.102, 907.755], ["M9", 10.102, 913.088], ["M9", 15.435, 902.422], ["M9", 15.435, 907.755], ["M9", 15.435, 913.088],
-    ["M9", 104.769, 902.422], ["M9", 104.769, 907.755], ["M9", 104.769, 913.088], ["M9", 110.102, 902.422], ["M9", 110.102, 907.755], ["M9", 110.102, 913.088], ["M9", 115.435, 902.422], ["M9", 115.435, 907.755], ["M9", 115.435, 913.088],
-    ["M9", 54.769, 952.422], ["M9", 54.769, 957.755], ["M9", 54.769, 963.088], ["M9", 60.102, 952.422], ["M9", 60.102, 957.755], ["M9", 60.102, 963.088], ["M9", 65.435, 952.422], ["M9", 65.435, 957.755], ["M9", 65.435, 963.088],
-    ["M9", 4.769, 1002.422], ["M9", 4.769, 1007.755], ["M9", 4.769, 1013.088], ["M9", 10.102, 1002.422], ["M9", 10.102, 1007.755], ["M9", 10.102, 1013.088], ["M9", 15.435, 1002.422], ["M9", 15.435, 1007.755], ["M9", 15.435, 1013.088],
-    ["M9", 104.769, 1002.422], ["M9", 104.769, 1007.755], ["M9", 104.769, 1013.088], ["M9", 110.102, 1002.422], ["M9", 110.102, 1007.755], ["M9", 110.102, 1013.088], ["M9", 115.435, 1002.422], ["M9", 115.435, 1007.755], ["M9", 115.435, 1013.088],
-    ["M9", 54.769, 1052.422], ["M9", 54.769, 1057.755], ["M9", 54.769, 1063.088], ["M9", 60.102, 1052.422], ["M9", 60.102, 1057.755], ["M9", 60.102, 1063.088], ["M9", 65.435, 1052.422], ["M9", 65.435, 1057.755], ["M9", 65.435, 1063.088],
-    ["M9", 4.769, 1102.422], ["M9", 4.769, 1107.755], ["M9", 4.769, 1113.088], ["M9", 10.102, 1102.422], ["M9", 10.102, 1107.755], ["M9", 10.102, 1113.088], ["M9", 15.435, 1102.422], ["M9", 15.435, 1107.755], ["M9", 15.435, 1113.088],
-    ["M9", 104.769, 1102.422], ["M9", 104.769, 1107.755], ["M9", 104.769, 1113.088], ["M9", 110.102, 1102.422], ["M9", 110.102, 1107.755], ["M9", 110.102, 1113.088], ["M9", 115.435, 1102.422], ["M9", 115.435, 1107.755], ["M9", 115.435, 1113.088],
-    ["M9", 54.769, 1152.422], ["M9", 54.769, 1157.755], ["M9", 54.769, 1163.088], ["M9", 60.102, 1152.422], ["M9", 60.102, 1157.755], ["M9", 60.102, 1163.088], ["M9", 65.435, 1152.422], ["M9", 65.435, 1157.755], ["M9", 65.435, 1163.088],
-    ["M9", 4.769, 1202.422], ["M9", 4.769, 1207.755], ["M9", 4.769, 1213.088], ["M9", 10.102, 1202.422], ["M9", 10.102, 1207.755], ["M9", 10.102, 1213.088], ["M9", 15.435, 1202.422], ["M9", 15.435, 1207.755], ["M9", 15.435, 1213.088],
-    ["M9", 104.769, 1202.422], ["M9", 104.769, 1207.755], ["M9", 104.769, 1213.088], ["M9", 110.102, 1202.422], ["M9", 110.102, 1207.755], ["M9", 110.102, 1213.088], ["M9", 115.435, 1202.422], ["M9", 115.435, 1207.755], ["M9", 115.435, 1213.088],
-    ["M9", 54.769, 1252.422], ["M9", 54.769, 1257.755], ["M9", 54.769, 1263.088], ["M9", 60.102, 1252.422], ["M9", 60.102, 1257.755], ["M9", 60.102, 1263.088], ["M9", 65.435, 1252.422], ["M9", 65.435, 1257.755], ["M9", 65.435, 1263.088],
-    ["M9", 4.769, 1302.422], ["M9", 4.769, 1307.755], ["M9", 4.769, 1313.088], ["M9", 10.102, 1302.422], ["M9", 10.102, 1307.755], ["M9", 10.102, 1313.088], ["M9", 15.435, 1302.422], ["M9", 15.435, 1307.755], ["M9", 15.435, 1313.088],
-    ["M9", 104.769, 1302.422], ["M9", 104.769, 1307.755], ["M9", 104.769, 1313.088], ["M9", 110.102, 1302.422], ["M9", 110.102, 1307.755], ["M9", 110.102, 1313.088], ["M9", 115.435, 1302.422], ["M9", 115.435, 1307.755], ["M9", 115.435, 1313.088],
-    ["M9", 54.769, 1352.422], ["M9", 54.769, 1357.755], ["M9", 54.769, 1363.088], ["M9", 60.102, 1352.422], ["M9", 60.102, 1357.755], ["M9", 60.102, 1363.088], ["M9", 65.435, 1352.422], ["M9", 65.435, 1357.755], ["M9", 65.435, 1363.088],
-    ["M9", 4.769, 1402.422], ["M9", 4.769, 1407.755], ["M9", 4.769, 1413.088], ["M9", 10.102, 1402.422], ["M9", 10.102, 1407.755], ["M9", 10.102, 1413.088], ["M9", 15.435, 1402.422], ["M9", 15.435, 1407.755], ["M9", 15.435, 1413.088],
-    ["M9", 104.769, 1402.422], ["M9", 104.769, 1407.755], ["M9", 104.769, 1413.088], ["M9", 110.102, 1402.422], ["M9", 110.102, 1407.755], ["M9", 110.102, 1413.088], ["M9", 115.435, 1402.422], ["M9", 115.435, 1407.755], ["M9", 115.435, 1413.088],
-    ["M9", 54.769, 1452.422], ["M9", 54.769, 1457.755], ["M9", 54.769, 1463.088], ["M9", 60.102, 1452.422], ["M9", 60.102, 1457.755], ["M9", 60.102, 1463.088], ["M9", 65.435, 1452.422], ["M9", 65.435, 1457.755], ["M9", 65.435, 1463.088],
-    ["M9", 4.769, 1502.422], ["M9", 4.769, 1507.755], ["M9", 4.769, 1513.088], ["M9", 10.102, 1502.422], ["M9", 10.102, 1507.755], ["M9", 10.102, 1513.088], ["M9", 15.435, 1502.422], ["M9", 15.435, 1507.755], ["M9", 15.435, 1513.088],
-    ["M9", 104.769, 1502.422], ["M9", 104.769, 1507.755], ["M9", 104.769, 1513.088], ["M9", 110.102, 1502.422], ["M9", 110.102, 1507.755], ["M9", 110.102, 1513.088], ["M9", 115.435, 1502.422], ["M9", 115.435, 1507.755], ["M9", 115.435, 1513.088],
+    ["M9", 4.102, 3.502], ["M9", 4.102, 8.835], ["M9", 4.102, 14.168], ["M9", 10.102, 3.502], ["M9", 10.102, 8.835], ["M9", 10.102, 14.168], ["M9", 16.102, 3.502], ["M9", 16.102, 8.835], ["M9", 16.102, 14.168],
+    ["M9", 104.102, 3.502], ["M9", 104.102, 8.835], ["M9", 104.102, 14.168], ["M9", 110.102, 3.502], ["M9", 110.102, 8.835], ["M9", 110.102, 14.168], ["M9", 116.102, 3.502], ["M9", 116.102, 8.835], ["M9", 116.102, 14.168],
+    ["M9", 54.102, 53.502], ["M9", 54.102, 58.835], ["M9", 54.102, 64.168], ["M9", 60.102, 53.502], ["M9", 60.102, 58.835], ["M9", 60.102, 64.168], ["M9", 66.102, 53.502], ["M9", 66.102, 58.835], ["M9", 66.102, 64.168],
+    ["M9", 4.102, 103.502], ["M9", 4.102, 108.835], ["M9", 4.102, 114.168], ["M9", 10.102, 103.502], ["M9", 10.102, 108.835], ["M9", 10.102, 114.168], ["M9", 16.102, 103.502], ["M9", 16.102, 108.835], ["M9", 16.102, 114.168],
+    ["M9", 104.102, 103.502], ["M9", 104.102, 108.835], ["M9", 104.102, 114.168], ["M9", 110.102, 103.502], ["M9", 110.102, 108.835], ["M9", 110.102, 114.168], ["M9", 116.102, 103.502], ["M9", 116.102, 108.835], ["M9", 116.102, 114.168],
+    ["M9", 54.102, 153.502], ["M9", 54.102, 158.835], ["M9", 54.102, 164.168], ["M9", 60.102, 153.502], ["M9", 60.102, 158.835], ["M9", 60.102, 164.168], ["M9", 66.102, 153.502], ["M9", 66.102, 158.835], ["M9", 66.102, 164.168],
+    ["M9", 4.102, 203.502], ["M9", 4.102, 208.835], ["M9", 4.102, 214.168], ["M9", 10.102, 203.502], ["M9", 10.102, 208.835], ["M9", 10.102, 214.168], ["M9", 16.102, 203.502], ["M9", 16.102, 208.835], ["M9", 16.102, 214.168],
+    ["M9", 104.102, 203.502], ["M9", 104.102, 208.835], ["M9", 104.102, 214.168], ["M9", 110.102, 203.502], ["M9", 110.102, 208.835], ["M9", 110.102, 214.168], ["M9", 116.102, 203.502], ["M9", 116.102, 208.835], ["M9", 116.102, 214.168],
+    ["M9", 54.102, 253.502], ["M9", 54.102, 258.835], ["M9", 54.102, 264.168], ["M9", 60.102, 253.502], ["M9", 60.102, 258.835], ["M9", 60.102, 264.168], ["M9", 66.102, 253.502], ["M9", 66.102, 258.835], ["M9", 66.102, 264.168],
+    ["M9", 4.102, 303.502], ["M9", 4.102, 308.835], ["M9", 4.102, 314.168], ["M9", 10.102, 303.502], ["M9", 10.102, 308.835], ["M9", 10.102, 314.168], ["M9", 16.102, 303.502], ["M9", 16.102, 308.835], ["M9", 16.102, 314.168],
+    ["M9", 104.102, 303.502], ["M9", 104.102, 308.835], ["M9", 104.102, 314.168], ["M9", 110.102, 303.502], ["M9", 110.102, 308.835], ["M9", 110.102, 314.168], ["M9", 116.102, 303.502], ["M9", 116.102, 308.835], ["M9", 116.102, 314.168],
+    ["M9", 54.102, 353.502], ["M9", 54.102, 358.835], ["M9", 54.102, 364.168], ["M9", 60.102, 353.502], ["M9", 60.102, 358.835], ["M9", 60.102, 364.168], ["M9", 66.102, 353.502], ["M9", 66.102, 358.835], ["M9", 66.102, 364.168],
+    ["M9", 4.102, 403.502], ["M9", 4.102, 408.835], ["M9", 4.102, 414.168], ["M9", 10.102, 403.502], ["M9", 10.102, 408.835], ["M9", 10.102, 414.168], ["M9", 16.102, 403.502], ["M9", 16.102, 408.835], ["M9", 16.102, 414.168],
+    ["M9", 104.102, 403.502], ["M9", 104.102, 408.835], ["M9", 104.102, 414.168], ["M9", 110.102, 403.502], ["M9", 110.102, 408.835], ["M9", 110.102, 414.168], ["M9", 116.102, 403.502], ["M9", 116.102, 408.835], ["M9", 116.102, 414.168],
+    ["M9", 54.102, 453.502], ["M9", 54.102, 458.835], ["M9", 54.102, 464.168], ["M9", 60.102, 453.502], ["M9", 60.102, 458.835], ["M9", 60.102, 464.168], ["M9", 66.102, 453.502], ["M9", 66.102, 458.835], ["M9", 66.102, 464.168],
+    ["M9", 4.102, 503.502], ["M9", 4.102, 508.835], ["M9", 4.102, 514.168], ["M9", 10.102, 503.502], ["M9", 10.102, 508.835], ["M9", 10.102, 514.168], ["M9", 16.102, 503.502], ["M9", 16.102, 508.835], ["M9", 16.102, 514.168],
+    ["M9", 104.102, 503.502], ["M9", 104.102, 508.835], ["M9", 104.102, 514.168], ["M9", 110.102, 503.502], ["M9", 110.102, 508.835], ["M9", 110.102, 514.168], ["M9", 116.102, 503.502], ["M9", 116.102, 508.835], ["M9", 116.102, 514.168],
+    ["M9", 54.102, 553.502], ["M9", 54.102, 558.835], ["M9", 54.102, 564.168], ["M9", 60.102, 553.502], ["M9", 60.102, 558.835], ["M9", 60.102, 564.168], ["M9", 66.102, 553.502], ["M9", 66.102, 558.835], ["M9", 66.102, 564.168],
+    ["M9", 4.102, 603.502], ["M9", 4.102, 608.835], ["M9", 4.102, 614.168], ["M9", 10.102, 603.502], ["M9", 10.102, 608.835], ["M9", 10.102, 614.168], ["M9", 16.102, 603.502], ["M9", 16.102, 608.835], ["M9", 16.102, 614.168],
+    ["M9", 104.102, 603.502], ["M9", 104.102, 608.835], ["M9", 104.102, 614.168], ["M9", 110.102, 603.502], ["M9", 110.102, 608.835], ["M9", 110.102, 614.168], ["M9", 116.102, 603.502], ["M9", 116.102, 608.835], ["M9", 116.102, 614.168],
+    ["M9", 54.102, 653.502], ["M9", 54.102, 658.835], ["M9", 54.102, 664.168], ["M9", 60.102, 653.502], ["M9", 60.102, 658.835], ["M9", 60.102, 664.168], ["M9", 66.102, 653.502], ["M9", 66.102, 658.835], ["M9", 66.102, 664.168],
+    ["M9", 4.102, 703.502], ["M9", 4.102, 708.835], ["M9", 4.102, 714.168], ["M9", 10.102, 703.502], ["M9", 10.102, 708.835], ["M9", 10.102, 714.168], ["M9", 16.102, 703.502], ["M9", 16.102, 708.835], ["M9", 16.102, 714.168],
+    ["M9", 104.102, 703.502], ["M9", 104.102, 708.835], ["M9", 104.102, 714.168], ["M9", 110.102, 703.502], ["M9", 110.102, 708.835], ["M9", 110.102, 714.168], ["M9", 116.102, 703.502], ["M9", 116.102, 708.835], ["M9", 116.102, 714.168],
+    ["M9", 54.102, 753.502], ["M9", 54.102, 758.835], ["M9", 54.102, 764.168], ["M9", 60.102, 753.502], ["M9", 60.102, 758.835], ["M9", 60.102, 764.168], ["M9", 66.102, 753.502], ["M9", 66.102, 758.835], ["M9", 66.102, 764.168],
+    ["M9", 4.102, 803.502], ["M9", 4.102, 808.835], ["M9", 4.102, 814.168], ["M9", 10.102, 803.502], ["M9", 10.102, 808.835], ["M9", 10.102, 814.168], ["M9", 16.102, 803.502], ["M9", 16.102, 808.835], ["M9", 16.102, 814.168],
+    ["M9", 104.102, 803.502], ["M9", 104.102, 808.835], ["M9", 104.102, 814.168], ["M9", 110.102, 803.502], ["M9", 110.102, 808.835], ["M9", 110.102, 814.168], ["M9", 116.102, 803.502], ["M9", 116.102, 808.835], ["M9", 116.102, 814.168],
+    ["M9", 54.102, 853.502], ["M9", 54.102, 858.835], ["M9", 54.102, 864.168], ["M9", 60.102, 853.502], ["M9", 60.102, 858.835], ["M9", 60.102, 864.168], ["M9", 66.102, 853.502], ["M9", 66.102, 858.835], ["M9", 66.102, 864.168],
+    ["M9", 4.102, 903.502], ["M9", 4.102, 908.835], ["M9", 4.102, 914.168], ["M9", 10.102, 903.502], ["M9", 10.102, 908.835], ["M9", 10.102, 914.168], ["M9", 16.102, 903.502], ["M9", 16.102, 908.835], ["M9", 16.102, 914.168],
+    ["M9", 104.102, 903.502], ["M9", 104.102, 908.835], ["M9", 104.102, 914.168], ["M9", 110.102, 903.502], ["M9", 110.102, 908.835], ["M9", 110.102, 914.168], ["M9", 116.102, 903.502], ["M9", 116.102, 908.835], ["M9", 116.102, 914.168],
+    ["M9", 54.102, 953.502], ["M9", 54.102, 958.835], ["M9", 54.102, 964.168], ["M9", 60.102, 953.502], ["M9", 60.102, 958.835], ["M9", 60.102, 964.168], ["M9", 66.102, 953.502], ["M9", 66.102, 958.835], ["M9", 66.102, 964.168],
+    ["M9", 4.102, 1003.502], ["M9", 4.102, 1008.835], ["M9", 4.102, 1014.168], ["M9", 10.102, 1003.502], ["M9", 10.102, 1008.835], ["M9", 10.102, 1014.168], ["M9", 16.102, 1003.502], ["M9", 16.102, 1008.835], ["M9", 16.102, 1014.168],
+    ["M9", 104.102, 1003.502], ["M9", 104.102, 1008.835], ["M9", 104.102, 1014.168], ["M9", 110.102, 1003.502], ["M9", 110.102, 1008.835], ["M9", 110.102, 1014.168], ["M9", 116.102, 1003.502], ["M9", 116.102, 1008.835], ["M9", 116.102, 1014.168],
+    ["M9", 54.102, 1053.502], ["M9", 54.102, 1058.835], ["M9", 54.102, 1064.168], ["M9", 60.102, 1053.502], ["M9", 60.102, 1058.835], ["M9", 60.102, 1064.168], ["M9", 66.102, 1053.502], ["M9", 66.102, 1058.835], ["M9", 66.102, 1064.168],
+    ["M9", 4.102, 1103.502], ["M9", 4.102, 1108.835], ["M9", 4.102, 1114.168], ["M9", 10.102, 1103.502], ["M9", 10.102, 1108.835], ["M9", 10.102, 1114.168], ["M9", 16.102, 1103.502], ["M9", 16.102, 1108.835], ["M9", 16.102, 1114.168],
+    ["M9", 104.102, 1103.502], ["M9", 104.102, 1108.835], ["M9", 104.102, 1114.168], ["M9", 110.102, 1103.502], ["M9", 110.102, 1108.835], ["M9", 110.102, 1114.168], ["M9", 116.102, 1103.502], ["M9", 116.102, 1108.835], ["M9", 116.102, 1114.168],
+    ["M9", 54.102, 1153.502], ["M9", 54.102, 1158.835], ["M9", 54.102, 1164.168], ["M9", 60.102, 1153.502], ["M9", 60.102, 1158.835], ["M9", 60.102, 1164.168], ["M9", 66.102, 1153.502], ["M9", 66.102, 1158.835], ["M9", 66.102, 1164.168],
+    ["M9", 4.102, 1203.502], ["M9", 4.102, 1208.835], ["M9", 4.102, 1214.168], ["M9", 10.102, 1203.502], ["M9", 10.102, 1208.835], ["M9", 10.102, 1214.168], ["M9", 16.102, 1203.502], ["M9", 16.102, 1208.835], ["M9", 16.102, 1214.168],
+    ["M9", 104.102, 1203.502], ["M9", 104.102, 1208.835], ["M9", 104.102, 1214.168], ["M9", 110.102, 1203.502], ["M9", 110.102, 1208.835], ["M9", 110.102, 1214.168], ["M9", 116.102, 1203.502], ["M9", 116.102, 1208.835], ["M9", 116.102, 1214.168],
+    ["M9", 54.102, 1253.502], ["M9", 54.102, 1258.835], ["M9", 54.102, 1264.168], ["M9", 60.102, 1253.502], ["M9", 60.102, 1258.835], ["M9", 60.102, 1264.168], ["M9", 66.102, 1253.502], ["M9", 66.102, 1258.835], ["M9", 66.102, 1264.168],
+    ["M9", 4.102, 1303.502], ["M9", 4.102, 1308.835], ["M9", 4.102, 1314.168], ["M9", 10.102, 1303.502], ["M9", 10.102, 1308.835], ["M9", 10.102, 1314.168], ["M9", 16.102, 1303.502], ["M9", 16.102, 1308.835], ["M9", 16.102, 1314.168],
+    ["M9", 104.102, 1303.502], ["M9", 104.102, 1308.835], ["M9", 104.102, 1314.168], ["M9", 110.102, 1303.502], ["M9", 110.102, 1308.835], ["M9", 110.102, 1314.168], ["M9", 116.102, 1303.502], ["M9", 116.102, 1308.835], ["M9", 116.102, 1314.168],
+    ["M9", 54.102, 1353.502], ["M9", 54.102, 1358.835], ["M9", 54.102, 1364.168], ["M9", 60.102, 1353.502], ["M9", 60.102, 1358.835], ["M9", 60.102, 1364.168], ["M9", 66.102, 1353.502], ["M9", 66.102, 1358.835], ["M9", 66.102, 1364.168],
+    ["M9", 4.102, 1403.502], ["M9", 4.102, 1408.835], ["M9", 4.102, 1414.168], ["M9", 10.102, 1403.502], ["M9", 10.102, 1408.835], ["M9", 10.102, 1414.168], ["M9", 16.102, 1403.502], ["M9", 16.102, 1408.835], ["M9", 16.102, 1414.168],
+    ["M9", 104.102, 1403.502], ["M9", 104.102, 1408.835], ["M9", 104.102, 1414.168], ["M9", 110.102, 1403.502], ["M9", 110.102, 1408.835], ["M9", 110.102, 1414.168], ["M9", 116.102, 1403.502], ["M9", 116.102, 1408.835], ["M9", 116.102, 1414.168],
+    ["M9", 54.102, 1453.502], ["M9", 54.102, 1458.835], ["M9", 54.102, 1464.168], ["M9", 60.102, 1453.502], ["M9", 60.102, 1458.835], ["M9", 60.102, 1464.168], ["M9", 66.102, 1453.502], ["M9", 66.102, 1458.835], ["M9", 66.102, 1464.168],
+    ["M9", 4.102, 1503.502], ["M9", 4.102, 1508.835], ["M9", 4.102, 1514.168], ["M9", 10.102, 1503.502], ["M9", 10.102, 1508.835], ["M9", 10.102, 1514.168], ["M9", 16.102, 1503.502], ["M9", 16.102, 1508.835], ["M9", 16.102, 1514.168],
+    ["M9", 104.102, 1503.502], ["M9", 104.102, 1508.835], ["M9", 104.102, 1514.168], ["M9", 110.102, 1503.502], ["M9", 110.102, 1508.835], ["M9", 110.102, 1514.168], ["M9", 116.102, 1503.502], ["M9", 116.102, 1508.835], ["M9", 116.102, 1514.168],
 ]
 sources.VSS = [
-    ["M9", 54.769, 2.422], ["M9", 54.769, 7.755], ["M9", 54.769, 13.088], ["M9", 60.102, 2.422], ["M9", 60.102, 7.755], ["M9", 60.102, 13.088], ["M9", 65.435, 2.422], ["M9", 65.435, 7.755], ["M9", 65.435, 13.088],
-    ["M9", 4.769, 52.422], ["M9", 4.769, 57.755], ["M9", 4.769, 63.088], ["M9", 10.102, 52.422], ["M9", 10.102, 57.755], ["M9", 10.102, 63.088], ["M9", 15.435, 52.422], ["M9", 15.435, 57.755], ["M9", 15.435, 63.088],
-    ["M9", 104.769, 52.422], ["M9", 104.769, 57.755], ["M9", 104.769, 63.088], ["M9", 110.102, 52.422], ["M9", 110.102, 57.755], ["M9", 110.102, 63.088], ["M9", 115.435, 52.422], ["M9", 115.435, 57.755], ["M9", 115.435, 63.088],
-    ["M9", 54.769, 102.422], ["M9", 54.769, 107.755], ["M9", 54.769, 113.088], ["M9", 60.102, 102.422], ["M9", 60.102, 107.755], ["M9", 60.102, 113.088], ["M9", 65.435, 102.422], ["M9", 65.435, 107.755], ["M9", 65.435, 113.088],
-    ["M9", 4.769, 152.422], ["M9", 4.769, 157.755], ["M9", 4.769, 163.088], ["M9", 10.102, 152.422], ["M9", 10.102, 157.755], ["M9", 10.102, 163.088], ["M9", 15.435, 152.422], ["M9", 15.435, 157.755], ["M9", 15.435, 163.088],
-    ["M9", 104.769, 152.422], ["M9", 104.769, 157.755], ["M9", 104.769, 163.088], ["M9", 110.102, 152.422], ["M9", 110.102, 157.755], ["M9", 110.102, 163.088], ["M9", 115.435, 152.422], ["M9", 115.435, 157.755], ["M9", 115.435, 163.088],
-    ["M9", 54.769, 202.422], ["M9", 54.769, 207.755], ["M9", 54.769, 213.088], ["M9", 60.102, 202.422], ["M9", 60.102, 207.755], ["M9", 60.102, 213.088], ["M9", 65.435, 202.422], ["M9", 65.435, 207.755], ["M9", 65.435, 213.088],
-    ["M9", 4.769, 252.422], ["M9", 4.769, 257.755], ["M9", 4.769, 263.088], ["M9", 10.102, 252.422], ["M9", 10.102, 257.755], ["M9", 10.102, 263.088], ["M9", 15.435, 252.422], ["M9", 15.435, 257.755], ["M9", 15.435, 263.088],
-    ["M9", 104.769, 252.422], ["M9", 104.769, 257.755], ["M9", 104.769, 263.088], ["M9", 110.102, 252.422], ["M9", 110.102, 257.755], ["M9", 110.102, 263.088], ["M9", 115.435, 252.422], ["M9", 115.435, 257.755], ["M9", 115.435, 263.088],
-    ["M9", 54.769, 302.422], ["M9", 54.769, 307.755], ["M9", 54.769, 313.088], ["M9", 60.102, 302.422], ["M9", 60.102, 307.755], ["M9", 60.102, 313.088], ["M9", 65.435, 302.422], ["M9", 65.435, 307.755], ["M9", 65.435, 313.088],
-    ["M9", 4.769, 352.422], ["M9", 4.769, 357.755], ["M9", 4.769, 363.088], ["M9", 10.102, 352.422], ["M9", 10.102, 357.755], ["M9", 10.102, 363.088], ["M9", 15.435, 352.422], ["M9", 15.435, 357.755], ["M9", 15.435, 363.088],
-    ["M9", 104.769, 352.422], ["M9", 104.769, 357.755], ["M9", 104.769, 363.088], ["M9", 110.102, 352.422], ["M9", 110.102, 357.755], ["M9", 110.102, 363.088], ["M9", 115.435, 352.422], ["M9", 115.435, 357.755], ["M9", 115.435, 363.088],
-    ["M9", 54.769, 402.422], ["M9", 54.769, 407.755], ["M9", 54.769, 413.088], ["M9", 60.102, 402.422], ["M9", 60.102, 407.755], ["M9", 60.102, 413.088], ["M9", 65.435, 402.422], ["M9", 65.435, 407.755], ["M9", 65.435, 413.088],
-    ["M9", 4.769, 452.422], ["M9", 4.769, 457.755], ["M9", 4.769, 463.088], ["M9", 10.102, 452.422], ["M9", 10.102, 457.755], ["M9", 10.102, 463.088], ["M9", 15.435, 452.422], ["M9", 15.435, 457.755], ["M9", 15.435, 463.088],
-    ["M9", 104.769, 452.422], ["M9", 104.769, 457.755], ["M9", 104.769, 463.088], ["M9", 110.102, 452.422], ["M9", 110.102, 457.755], ["M9", 110.102, 463.088], ["M9", 115.435, 452.422], ["M9", 115.435, 457.755], ["M9", 115.435, 463.088],
-    ["M9", 54.769, 502.422], ["M9", 54.769, 507.755], ["M9", 54.769, 513.088], ["M9", 60.102, 502.422], ["M9", 60.102, 507.755], ["M9", 60.102, 513.088], ["M9", 65.435, 502.422], ["M9", 65.435, 507.755], ["M9", 65.435, 513.088],
-    ["M9", 4.769, 552.422], ["M9", 4.769, 557.755], ["M9", 4.769, 563.088], ["M9", 10.102, 552.422], ["M9", 10.102, 557.755], ["M9", 10.102, 563.088], ["M9", 15.435, 552.422], ["M9", 15.435, 557.755], ["M9", 15.435, 563.088],
-    ["M9", 104.769, 552.422], ["M9", 104.769, 557.755], ["M9", 104.769, 563.088], ["M9", 110.102, 552.422], ["M9", 110.102, 557.755], ["M9", 110.102, 563.088], ["M9", 115.435, 552.422], ["M9", 115.435, 557.755], ["M9", 115.435, 563.088],
-    ["M9", 54.769, 602.422], ["M9", 54.769, 607.755], ["M9", 54.769, 613.088], ["M9", 60.102, 602.422], ["M9", 60.102, 607.755], ["M9", 60.102, 613.088], ["M9", 65.435, 602.422], ["M9", 65.435, 607.755], ["M9", 65.435, 613.088],
-    ["M9", 4.769, 652.422], ["M9", 4.769, 657.755], ["M9", 4.769, 663.088], ["M9", 10.102, 652.422], ["M9", 10.102, 657.755], ["M9", 10.102, 663.088], ["M9", 15.435, 652.422], ["M9", 15.435, 657.755], ["M9", 15.435, 663.088],
-    ["M9", 104.769, 652.422], ["M9", 104.769, 657.755], ["M9", 104.769, 663.088], ["M9", 110.102, 652.422], ["M9", 110.102, 657.755], ["M9", 110.102, 663.088], ["M9", 115.435, 652.422], ["M9", 115.435, 657.755], ["M9", 115.435, 663.088],
-    ["M9", 54.769, 702.422], ["M9", 54.769, 707.755], ["M9", 54.769, 713.088], ["M9", 60.102, 702.422], ["M9", 60.102, 707.755], ["M9", 60.102, 713.088], ["M9", 65.435, 702.422], ["M9", 65.435, 707.755], ["M9", 65.435, 713.088],
-    ["M9", 4.769, 752.422], ["M9", 4.769, 757.755], ["M9", 4.769, 763.088], ["M9", 10.102, 752.422], ["M9", 10.102, 757.755], ["M9", 10.102, 763.088], ["M9", 15.435, 752.422], ["M9", 15.435, 757.755], ["M9", 15.435, 763.088],
-    ["M9", 104.769, 752.422], ["M9", 104.769, 757.755], ["M9", 104.769, 763.088], ["M9", 110.102, 752.422], ["M9", 110.102, 757.755], ["M9", 110.102, 763.088], ["M9", 115.435, 752.422], ["M9", 115.435, 757.755], ["M9", 115.435, 763.088],
-    ["M9", 54.769, 802.422], ["M9", 54.769, 807.755], ["M9", 54.769, 813.088], ["M9", 60.102, 802.422], ["M9", 60.102, 807.755], ["M9", 60.102, 813.088], ["M9", 65.435, 802.422], ["M9", 65.435, 807.755], ["M9", 65.435, 813.088],
-    ["M9", 4.769, 852.422], ["M9", 4.769, 857.755], ["M9", 4.769, 863.088], ["M9", 10.102, 852.422], ["M9", 10.102, 857.755], ["M9", 10.102, 863.088], ["M9", 15.435, 852.422], ["M9", 15.435, 857.755], ["M9", 15.435, 863.088],
-    ["M9", 104.769, 852.422], ["M9", 104.769, 857.755], ["M9", 104.769, 863.088], ["M9", 110.102, 852.422], ["M9", 110.102, 857.755], ["M9", 110.102, 863.088], ["M9", 115.435, 852.422], ["M9", 115.435, 857.755], ["M9", 115.435, 863.088],
-    ["M9", 54.769, 902.422], ["M9", 54.769, 907.755], ["M9", 54.769, 913.088], ["M9", 60.102, 902.422], ["M9", 60.102, 907.755], ["M9", 60.102, 913.088], ["M9", 65.435, 902.422], ["M9", 65.435, 907.755], ["M9", 65.435, 913.088],
-    ["M9", 4.769, 952.422], ["M9", 4.769, 957.755], ["M9", 4.769, 963.088], ["M9", 10.102, 952.422], ["M9", 10.102, 957.755], ["M9", 10.102, 963.088], ["M9", 15.435, 952.422], ["M9", 15.435, 957.755], ["M9", 15.435, 963.088],
-    ["M9", 104.769, 952.422], ["M9", 104.769, 957.755], ["M9", 104.769, 963.088], ["M9", 110.102, 952.422], ["M9", 110.102, 957.755], ["M9", 110.102, 963.088], ["M9", 115.435, 952.422], ["M9", 115.435, 957.755], ["M9", 115.435, 963.088],
-    ["M9", 54.769, 1002.422], ["M9", 54.769, 1007.755], ["M9", 54.769, 1013.088], ["M9", 60.102, 1002.422], ["M9", 60.102, 1007.755], ["M9", 60.102, 1013.088], ["M9", 65.435, 1002.422], ["M9", 65.435, 1007.755], ["M9", 65.435, 1013.088],
-    ["M9", 4.769, 1052.422], ["M9", 4.769, 1057.755], ["M9", 4.769, 1063.088], ["M9", 10.102, 1052.422], ["M9", 10.102, 1057.755], ["M9", 10.102, 1063.088], ["M9", 15.435, 1052.422], ["M9", 15.435, 1057.755], ["M9", 15.435, 1063.088],
-    ["M9", 104.769, 1052.422], ["M9", 104.769, 1057.755], ["M9", 104.769, 1063.088], ["M9", 110.102, 1052.422], ["M9", 110.102, 1057.755], ["M9", 110.102, 1063.088], ["M9", 115.435, 1052.422], ["M9", 115.435, 1057.755], ["M9", 115.435, 1063.088],
-    ["M9", 54.769, 1102.422], ["M9", 54.769, 1107.755], ["M9", 54.769, 1113.088], ["M9", 60.102, 1102.422], ["M9", 60.102, 1107.755], ["M9", 60.102, 1113.088], ["M9", 65.435, 1102.422], ["M9", 65.435, 1107.755], ["M9", 65.435, 1113.088],
-    ["M9", 4.769, 1152.422], ["M9", 4.769, 1157.755], ["M9", 4.769, 1163.088], ["M9", 10.102, 1152.422], ["M9", 10.102, 1157.755], ["M9", 10.102, 1163.088], ["M9", 15.435, 1152.422], ["M9", 15.435, 1157.755], ["M9", 15.435, 1163.088],
-    ["M9", 104.769, 1152.422], ["M9", 104.769, 1157.755], ["M9", 104.769, 1163.088], ["M9", 110.102, 1152.422], ["M9", 110.102, 1157.755], ["M9", 110.102, 1163.088], ["M9", 115.435, 1152.422], ["M9", 115.435, 1157.755], ["M9", 115.435, 1163.088],
-    ["M9", 54.769, 1202.422], ["M9", 54.769, 1207.755], ["M9", 54.769, 1213.088], ["M9", 60.102, 1202.422], ["M9", 60.102, 1207.755], ["M9", 60.102, 1213.088], ["M9", 65.435, 1202.422], ["M9", 65.435, 1207.755], ["M9", 65.435, 1213.088],
-    ["M9", 4.769, 1252.422], ["M9", 4.769, 1257.755], ["M9", 4.769, 1263.088], ["M9", 10.102, 1252.422], ["M9", 10.102, 1257.755], ["M9", 10.102, 1263.088], ["M9", 15.435, 1252.422], ["M9", 15.435, 1257.755], ["M9", 15.435, 1263.088],
-    ["M9", 104.769, 1252.422], ["M9", 104.769, 1257.755], ["M9", 104.769, 1263.088], ["M9", 110.102, 1252.422], ["M9", 110.102, 1257.755], ["M9", 110.102, 1263.088], ["M9", 115.435, 1252.422], ["M9", 115.435, 1257.755], ["M9", 115.435, 1263.088],
-    ["M9", 54.769, 1302.422], ["M9", 54.769, 1307.755], ["M9", 54.769, 1313.088], ["M9", 60.102, 1302.422], ["M9", 60.102, 1307.755], ["M9", 60.102, 1313.088], ["M9", 65.435, 1302.422], ["M9", 65.435, 1307.755], ["M9", 65.435, 1313.088],
-    ["M9", 4.769, 1352.422], ["M9", 4.769, 1357.755], ["M9", 4.769, 1363.088], ["M9", 10.102, 1352.422], ["M9", 10.102, 1357.755], ["M9", 10.102, 1363.088], ["M9", 15.435, 1352.422], ["M9", 15.435, 1357.755], ["M9", 15.435, 1363.088],
-    ["M9", 104.769, 1352.422], ["M9", 104.769, 1357.755], ["M9", 104.769, 1363.088], ["M9", 110.102, 1352.422], ["M9", 110.102, 1357.755], ["M9", 110.102, 1363.088], ["M9", 115.435, 1352.422], ["M9", 115.435, 1357.755], ["M9", 115.435, 1363.088],
-    ["M9", 54.769, 1402.422], ["M9", 54.769, 1407.755], ["M9", 54.769, 1413.088], ["M9", 60.102, 1402.422], ["M9", 60.102, 1407.755], ["M9", 60.102, 1413.088], ["M9", 65.435, 1402.422], ["M9", 65.435, 1407.755], ["M9", 65.435, 1413.088],
-    ["M9", 4.769, 1452.422], ["M9", 4.769, 1457.755], ["M9", 4.769, 1463.088], ["M9", 10.102, 1452.422], ["M9", 10.102, 1457.755], ["M9", 10.102, 1463.088], ["M9", 15.435, 1452.422], ["M9", 15.435, 1457.755], ["M9", 15.435, 1463.088],
-    ["M9", 104.769, 1452.422], ["M9", 104.769, 1457.755], ["M9", 104.769, 1463.088], ["M9", 110.102, 1452.422], ["M9", 110.102, 1457.755], ["M9", 110.102, 1463.088], ["M9", 115.435, 1452.422], ["M9", 115.435, 1457.755], ["M9", 115.435, 1463.088],
-    ["M9", 54.769, 1502.422], ["M9", 54.769, 1507.755], ["M9", 54.769, 1513.088], ["M9", 60.102, 1502.422], ["M9", 60.102, 1507.755], ["M9", 60.102, 1513.088], ["M9", 65.435, 1502.422], ["M9", 65.435, 1507.755], ["M9", 65.435, 1513.088],
+    ["M9", 54.102, 3.502], ["M9", 54.102, 8.835], ["M9", 54.102, 14.168], ["M9", 60.102, 3.502], ["M9", 60.102, 8.835], ["M9", 60.102, 14.168], ["M9", 66.102, 3.502], ["M9", 66.102, 8.835], ["M9", 66.102, 14.168],
+    ["M9", 4.102, 53.502], ["M9", 4.102, 58.835], ["M9", 4.102, 64.168], ["M9", 10.102, 53.502], ["M9", 10.102, 58.835], ["M9", 10.102, 64.168], ["M9", 16.102, 53.502], ["M9", 16.102, 58.835], ["M9", 16.102, 64.168],
+    ["M9", 104.102, 53.502], ["M9", 104.102, 58.835], ["M9", 104.102, 64.168], ["M9", 110.102, 53.502], ["M9", 110.102, 58.835], ["M9", 110.102, 64.168], ["M9", 116.102, 53.502], ["M9", 116.102, 58.835], ["M9", 116.102, 64.168],
+    ["M9", 54.102, 103.502], ["M9", 54.102, 108.835], ["M9", 54.102, 114.168], ["M9", 60.102, 103.502], ["M9", 60.102, 108.835], ["M9", 60.102, 114.168], ["M9", 66.102, 103.502], ["M9", 66.102, 108.835], ["M9", 66.102, 114.168],
+    ["M9", 4.102, 153.502], ["M9", 4.102, 158.835], ["M9", 4.102, 164.168], ["M9", 10.102, 153.502], ["M9", 10.102, 158.835], ["M9", 10.102, 164.168], ["M9", 16.102, 153.502], ["M9", 16.102, 158.835], ["M9", 16.102, 164.168],
+    ["M9", 104.102, 153.502], ["M9", 104.102, 158.835], ["M9", 104.102, 164.168], ["M9", 110.102, 153.502], ["M9", 110.102, 158.835], ["M9", 110.102, 164.168], ["M9", 116.102, 153.502], ["M9", 116.102, 158.835], ["M9", 116.102, 164.168],
+    ["M9", 54.102, 203.502], ["M9", 54.102, 208.835], ["M9", 54.102, 214.168], ["M9", 60.102, 203.502], ["M9", 60.102, 208.835], ["M9", 60.102, 214.168], ["M9", 66.102, 203.502], ["M9", 66.102, 208.835], ["M9", 66.102, 214.168],
+    ["M9", 4.102, 253.502], ["M9", 4.102, 258.835], ["M9", 4.102, 264.168], ["M9", 10.102, 253.502], ["M9", 10.102, 258.835], ["M9", 10.102, 264.168], ["M9", 16.102, 253.502], ["M9", 16.102, 258.835], ["M9", 16.102, 264.168],
+    ["M9", 104.102, 253.502], ["M9", 104.102, 258.835], ["M9", 104.102, 264.168], ["M9", 110.102, 253.502], ["M9", 110.102, 258.835], ["M9", 110.102, 264.168], ["M9", 116.102, 253.502], ["M9", 116.102, 258.835], ["M9", 116.102, 264.168],
+    ["M9", 54.102, 303.502], ["M9", 54.102, 308.835], ["M9", 54.102, 314.168], ["M9", 60.102, 303.502], ["M9", 60.102, 308.835], ["M9", 60.102, 314.168], ["M9", 66.102, 303.502], ["M9", 66.102, 308.835], ["M9", 66.102, 314.168],
+    ["M9", 4.102, 353.502], ["M9", 4.102, 358.835], ["M9", 4.102, 364.168], ["M9", 10.102, 353.502], ["M9", 10.102, 358.835], ["M9", 10.102, 364.168], ["M9", 16.102, 353.502], ["M9", 16.102, 358.835], ["M9", 16.102, 364.168],
+    ["M9", 104.102, 353.502], ["M9", 104.102, 358.835], ["M9", 104.102, 364.168], ["M9", 110.102, 353.502], ["M9", 110.102, 358.835], ["M9", 110.102, 364.168], ["M9", 116.102, 353.502], ["M9", 116.102, 358.835], ["M9", 116.102, 364.168],
+    ["M9", 54.102, 403.502], ["M9", 54.102, 408.835], ["M9", 54.102, 414.168], ["M9", 60.102, 403.502], ["M9", 60.102, 408.835], ["M9", 60.102, 414.168], ["M9", 66.102, 403.502], ["M9", 66.102, 408.835], ["M9", 66.102, 414.168],
+    ["M9", 4.102, 453.502], ["M9", 4.102, 458.835], ["M9", 4.102, 464.168], ["M9", 10.102, 453.502], ["M9", 10.102, 458.835], ["M9", 10.102, 464.168], ["M9", 16.102, 453.502], ["M9", 16.102, 458.835], ["M9", 16.102, 464.168],
+    ["M9", 104.102, 453.502], ["M9", 104.102, 458.835], ["M9", 104.102, 464.168], ["M9", 110.102, 453.502], ["M9", 110.102, 458.835], ["M9", 110.102, 464.168], ["M9", 116.102, 453.502], ["M9", 116.102, 458.835], ["M9", 116.102, 464.168],
+    ["M9", 54.102, 503.502], ["M9", 54.102, 508.835], ["M9", 54.102, 514.168], ["M9", 60.102, 503.502], ["M9", 60.102, 508.835], ["M9", 60.102, 514.168], ["M9", 66.102, 503.502], ["M9", 66.102, 508.835], ["M9", 66.102, 514.168],
+    ["M9", 4.102, 553.502], ["M9", 4.102, 558.835], ["M9", 4.102, 564.168], ["M9", 10.102, 553.502], ["M9", 10.102, 558.835], ["M9", 10.102, 564.168], ["M9", 16.102, 553.502], ["M9", 16.102, 558.835], ["M9", 16.102, 564.168],
+    ["M9", 104.102, 553.502], ["M9", 104.102, 558.835], ["M9", 104.102, 564.168], ["M9", 110.102, 553.502], ["M9", 110.102, 558.835], ["M9", 110.102, 564.168], ["M9", 116.102, 553.502], ["M9", 116.102, 558.835], ["M9", 116.102, 564.168],
+    ["M9", 54.102, 603.502], ["M9", 54.102, 608.835], ["M9", 54.102, 614.168], ["M9", 60.102, 603.502], ["M9", 60.102, 608.835], ["M9", 60.102, 614.168], ["M9", 66.102, 603.502], ["M9", 66.102, 608.835], ["M9", 66.102, 614.168],
+    ["M9", 4.102, 653.502], ["M9", 4.102, 658.835], ["M9", 4.102, 664.168], ["M9", 10.102, 653.502], ["M9", 10.102, 658.835], ["M9", 10.102, 664.168], ["M9", 16.102, 653.502], ["M9", 16.102, 658.835], ["M9", 16.102, 664.168],
+    ["M9", 104.102, 653.502], ["M9", 104.102, 658.835], ["M9", 104.102, 664.168], ["M9", 110.102, 653.502], ["M9", 110.102, 658.835], ["M9", 110.102, 664.168], ["M9", 116.102, 653.502], ["M9", 116.102, 658.835], ["M9", 116.102, 664.168],
+    ["M9", 54.102, 703.502], ["M9", 54.102, 708.835], ["M9", 54.102, 714.168], ["M9", 60.102, 703.502], ["M9", 60.102, 708.835], ["M9", 60.102, 714.168], ["M9", 66.102, 703.502], ["M9", 66.102, 708.835], ["M9", 66.102, 714.168],
+    ["M9", 4.102, 753.502], ["M9", 4.102, 758.835], ["M9", 4.102, 764.168], ["M9", 10.102, 753.502], ["M9", 10.102, 758.835], ["M9", 10.102, 764.168], ["M9", 16.102, 753.502], ["M9", 16.102, 758.835], ["M9", 16.102, 764.168],
+    ["M9", 104.102, 753.502], ["M9", 104.102, 758.835], ["M9", 104.102, 764.168], ["M9", 110.102, 753.502], ["M9", 110.102, 758.835], ["M9", 110.102, 764.168], ["M9", 116.102, 753.502], ["M9", 116.102, 758.835], ["M9", 116.102, 764.168],
+    ["M9", 54.102, 803.502], ["M9", 54.102, 808.835], ["M9", 54.102, 814.168], ["M9", 60.102, 803.502], ["M9", 60.102, 808.835], ["M9", 60.102, 814.168], ["M9", 66.102, 803.502], ["M9", 66.102, 808.835], ["M9", 66.102, 814.168],
+    ["M9", 4.102, 853.502], ["M9", 4.102, 858.835], ["M9", 4.102, 864.168], ["M9", 10.102, 853.502], ["M9", 10.102, 858.835], ["M9", 10.102, 864.168], ["M9", 16.102, 853.502], ["M9", 16.102, 858.835], ["M9", 16.102, 864.168],
+    ["M9", 104.102, 853.502], ["M9", 104.102, 858.835], ["M9", 104.102, 864.168], ["M9", 110.102, 853.502], ["M9", 110.102, 858.835], ["M9", 110.102, 864.168], ["M9", 116.102, 853.502], ["M9", 116.102, 858.835], ["M9", 116.102, 864.168],
+    ["M9", 54.102, 903.502], ["M9", 54.102, 908.835], ["M9", 54.102, 914.168], ["M9", 60.102, 903.502], ["M9", 60.102, 908.835], ["M9", 60.102, 914.168], ["M9", 66.102, 903.502], ["M9", 66.102, 908.835], ["M9", 66.102, 914.168],
+    ["M9", 4.102, 953.502], ["M9", 4.102, 958.835], ["M9", 4.102, 964.168], ["M9", 10.102, 953.502], ["M9", 10.102, 958.835], ["M9", 10.102, 964.168], ["M9", 16.102, 953.502], ["M9", 16.102, 958.835], ["M9", 16.102, 964.168],
+    ["M9", 104.102, 953.502], ["M9", 104.102, 958.835], ["M9", 104.102, 964.168], ["M9", 110.102, 953.502], ["M9", 110.102, 958.835], ["M9", 110.102, 964.168], ["M9", 116.102, 953.502], ["M9", 116.102, 958.835], ["M9", 116.102, 964.168],
+    ["M9", 54.102, 1003.502], ["M9", 54.102, 1008.835], ["M9", 54.102, 1014.168], ["M9", 60.102, 1003.502], ["M9", 60.102, 1008.835], ["M9", 60.102, 1014.168], ["M9", 66.102, 1003.502], ["M9", 66.102, 1008.835], ["M9", 66.102, 1014.168],
+    ["M9", 4.102, 1053.502], ["M9", 4.102, 1058.835], ["M9", 4.102, 1064.168], ["M9", 10.102, 1053.502], ["M9", 10.102, 1058.835], ["M9", 10.102, 1064.168], ["M9", 16.102, 1053.502], ["M9", 16.102, 1058.835], ["M9", 16.102, 1064.168],
+    ["M9", 104.102, 1053.502], ["M9", 104.102, 1058.835], ["M9", 104.102, 1064.168], ["M9", 110.102, 1053.502], ["M9", 110.102, 1058.835], ["M9", 110.102, 1064.168], ["M9", 116.102, 1053.502], ["M9", 116.102, 1058.835], ["M9", 116.102, 1064.168],
+    ["M9", 54.102, 1103.502], ["M9", 54.102, 1108.835], ["M9", 54.102, 1114.168], ["M9", 60.102, 1103.502], ["M9", 60.102, 1108.835], ["M9", 60.102, 1114.168], ["M9", 66.102, 1103.502], ["M9", 66.102, 1108.835], ["M9", 66.102, 1114.168],
+    ["M9", 4.102, 1153.502], ["M9", 4.102, 1158.835], ["M9", 4.102, 1164.168], ["M9", 10.102, 1153.502], ["M9", 10.102, 1158.835], ["M9", 10.102, 1164.168], ["M9", 16.102, 1153.502], ["M9", 16.102, 1158.835], ["M9", 16.102, 1164.168],
+    ["M9", 104.102, 1153.502], ["M9", 104.102, 1158.835], ["M9", 104.102, 1164.168], ["M9", 110.102, 1153.502], ["M9", 110.102, 1158.835], ["M9", 110.102, 1164.168], ["M9", 116.102, 1153.502], ["M9", 116.102, 1158.835], ["M9", 116.102, 1164.168],
+    ["M9", 54.102, 1203.502], ["M9", 54.102, 1208.835], ["M9", 54.102, 1214.168], ["M9", 60.102, 1203.502], ["M9", 60.102, 1208.835], ["M9", 60.102, 1214.168], ["M9", 66.102, 1203.502], ["M9", 66.102, 1208.835], ["M9", 66.102, 1214.168],
+    ["M9", 4.102, 1253.502], ["M9", 4.102, 1258.835], ["M9", 4.102, 1264.168], ["M9", 10.102, 1253.502], ["M9", 10.102, 1258.835], ["M9", 10.102, 1264.168], ["M9", 16.102, 1253.502], ["M9", 16.102, 1258.835], ["M9", 16.102, 1264.168],
+    ["M9", 104.102, 1253.502], ["M9", 104.102, 1258.835], ["M9", 104.102, 1264.168], ["M9", 110.102, 1253.502], ["M9", 110.102, 1258.835], ["M9", 110.102, 1264.168], ["M9", 116.102, 1253.502], ["M9", 116.102, 1258.835], ["M9", 116.102, 1264.168],
+    ["M9", 54.102, 1303.502], ["M9", 54.102, 1308.835], ["M9", 54.102, 1314.168], ["M9", 60.102, 1303.502], ["M9", 60.102, 1308.835], ["M9", 60.102, 1314.168], ["M9", 66.102, 1303.502], ["M9", 66.102, 1308.835], ["M9", 66.102, 1314.168],
+    ["M9", 4.102, 1353.502], ["M9", 4.102, 1358.835], ["M9", 4.102, 1364.168], ["M9", 10.102, 1353.502], ["M9", 10.102, 1358.835], ["M9", 10.102, 1364.168], ["M9", 16.102, 1353.502], ["M9", 16.102, 1358.835], ["M9", 16.102, 1364.168],
+    ["M9", 104.102, 1353.502], ["M9", 104.102, 1358.835], ["M9", 104.102, 1364.168], ["M9", 110.102, 1353.502], ["M9", 110.102, 1358.835], ["M9", 110.102, 1364.168], ["M9", 116.102, 1353.502], ["M9", 116.102, 1358.835], ["M9", 116.102, 1364.168],
+    ["M9", 54.102, 1403.502], ["M9", 54.102, 1408.835], ["M9", 54.102, 1414.168], ["M9", 60.102, 1403.502], ["M9", 60.102, 1408.835], ["M9", 60.102, 1414.168], ["M9", 66.102, 1403.502], ["M9", 66.102, 1408.835], ["M9", 66.102, 1414.168],
+    ["M9", 4.102, 1453.502], ["M9", 4.102, 1458.835], ["M9", 4.102, 1464.168], ["M9", 10.102, 1453.502], ["M9", 10.102, 1458.835], ["M9", 10.102, 1464.168], ["M9", 16.102, 1453.502], ["M9", 16.102, 1458.835], ["M9", 16.102, 1464.168],
+    ["M9", 104.102, 1453.502], ["M9", 104.102, 1458.835], ["M9", 104.102, 1464.168], ["M9", 110.102, 1453.502], ["M9", 110.102, 1458.835], ["M9", 110.102, 1464.168], ["M9", 116.102, 1453.502], ["M9", 116.102, 1458.835], ["M9", 116.102, 1464.168],
+    ["M9", 54.102, 1503.502], ["M9", 54.102, 1508.835], ["M9", 54.102, 1514.168], ["M9", 60.102, 1503.502], ["M9", 60.102, 1508.835], ["M9", 60.102, 1514.168], ["M9", 66.102, 1503.502], ["M9", 66.102, 1508.835], ["M9", 66.102, 1514.168],
 ]
+# bump sources end
+

@@ -25,14 +25,16 @@ set_pdnsim_net_voltage -net VDD -voltage $supply
 set_pdnsim_net_voltage -net VSS -voltage 0.0
 
 # bump sources
-# Each pad feeds its strap at nine points spread over the pad.
+# Each pad feeds its fingers at nine points spread over the pad, on the outer and middle fingers, as sign-off's
+# sources stand.
 foreach net {VDD VSS} {
     set file($net) [open $out/$net.vsrc w]
 }
 set offset [expr {$bump_pad / 3}]
+set outer [expr {($bump_fingers - 1) / 2.0 * $bump_finger_pitch}]
 foreach bump $bumps {
     lassign $bump net x y
-    foreach dx [list -$offset 0 $offset] {
+    foreach dx [list -$outer 0 $outer] {
         foreach dy [list -$offset 0 $offset] {
             puts $file($net) [format "%.3f, %.3f, 1, %s" [expr {$x + $dx}] [expr {$y + $dy}] \
                 [expr {$net eq "VDD" ? $supply : 0.0}]]

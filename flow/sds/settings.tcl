@@ -36,6 +36,11 @@ set tap_distance 25
 # bumps
 set bump_pitch 50.0
 set bump_pad 16.0
+# Each bump lands on M9 fingers no wider than the kit's 2 um maximum, 1 um apart as the kit's spacing for wide M9
+# asks, across 14 um of the 16 um pad.
+set bump_finger_width 2.0
+set bump_finger_pitch 3.0
+set bump_fingers 5
 
 # routing
 set min_routing_layer M2
