@@ -1,6 +1,7 @@
 source flow/common/stage.tcl
 source flow/sds/settings.tcl
 source flow/sds/corners.tcl
+source flow/sds/clock_leaves.tcl
 
 open_top 10_clock_trunk
 read_mode_corners
@@ -73,7 +74,16 @@ proc ungated_leaf {net} {
     expr {$net eq $tap}
 }
 
-# each macro joins the leaf net of the nearest register on the ungated tree
+# wide leaves
+split_wide_leaves tree
+global_connect
+
+# each macro gets a leaf buffer of its own
+# Hung on the nearest register leaf, two macros and their wires loaded one BUFx4 leaf to 61 fF, whose 200 ps edge
+# came 110 ps late to the BIST registers on it (bist_select_q, 58.9 ps from the mean at sign-off, and 115 ps of
+# clock slew at TT). Each macro now has a BUFx12f beside its clock pin, on the parent net of the nearest register
+# leaf, so that it is clocked at about that leaf's time and loads no leaf.
+set macro_clock_buffer [[ord::get_db] findMaster BUFx12f_ASAP7_75t_L]
 set leaves {}
 foreach inst [$block getInsts] {
     if {[$inst findITerm SI] eq "NULL"} {
@@ -84,6 +94,9 @@ foreach inst [$block getInsts] {
         lappend leaves [list {*}[$inst getLocation] $net]
     }
 }
+set row_height [ord::microns_to_dbu $kit_row_height]
+set site_width [ord::microns_to_dbu $kit_site_width]
+set k 0
 foreach iterm $macros {
     set box [$iterm getBBox]
     set best {}
@@ -96,9 +109,28 @@ foreach iterm $macros {
             set best $net
         }
     }
-    $iterm connect $best
-    puts "macro [[$iterm getInst] getName] on [$best getName], [format %.1f [ord::dbu_to_microns $best_distance]] um"
+    set driver [[$best getFirstOutput] getInst]
+    set parent [[$driver findITerm A] getNet]
+    set buffer [odb::dbInst_create $block $macro_clock_buffer "clock_macro_$k"]
+    set macro_box [[$iterm getInst] getBBox]
+    # the pin's side of the macro, which faces the channel
+    if {[$box xMin] - [$macro_box xMin] < [$macro_box xMax] - [$box xMax]} {
+        set x [expr {[$macro_box xMin] - [$macro_clock_buffer getWidth] - 2 * $site_width}]
+    } else {
+        set x [expr {[$macro_box xMax] + 2 * $site_width}]
+    }
+    set y [expr {([$box yMin] / $row_height) * $row_height}]
+    $buffer setLocation [expr {($x / $site_width) * $site_width}] $y
+    $buffer setPlacementStatus PLACED
+    [$buffer findITerm A] connect $parent
+    set output [odb::dbNet_create $block "clock_macro_${k}_net"]
+    $output setSigType CLOCK
+    [$buffer findITerm Y] connect $output
+    $iterm connect $output
+    puts "macro [[$iterm getInst] getName] on clock_macro_$k, on [$parent getName] beside [$driver getName], [format %.1f [ord::dbu_to_microns $best_distance]] um from that leaf's register"
+    incr k
 }
+global_connect
 detailed_placement
 estimate_parasitics -placement
 report_clock_skew > $build/reports/11_clock_tree_skew.rpt

@@ -1,6 +1,7 @@
 source flow/common/stage.tcl
 source flow/sds/settings.tcl
 source flow/sds/corners.tcl
+source flow/sds/clock_leaves.tcl
 
 # port budgets now count from the tree's mean arrival
 open_top 11_clock_tree
@@ -18,6 +19,12 @@ set setup_margin 10
 set hold_margin 6
 repair_design
 repair_timing -setup -setup_margin $setup_margin
+
+# setup repair moves registers along late paths, which can spread a leaf's sinks again
+split_wide_leaves repair
+global_connect
+estimate_parasitics -placement
+
 with_hold_cells {repair_timing -hold -hold_margin $hold_margin}
 detailed_placement
 check_placement -verbose

@@ -1,7 +1,7 @@
 source flow/common/stage.tcl
 source flow/sds/settings.tcl
 
-open_top 14_detail_route
+open_top 15_eco
 
 # Fill and decap cells of all three flavours close every row, as the kit's deck wants, because a gap is filled
 # with cells of its neighbours' implant.
@@ -15,4 +15,4 @@ filler_placement $fill_cells
 global_connect
 check_placement -verbose
 
-save_stage 15_fill
+save_stage 16_fill

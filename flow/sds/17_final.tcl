@@ -4,10 +4,11 @@ source flow/sds/corners.tcl
 
 source tools/layout_hooks.tcl
 
-open_top 15_fill
+open_top 16_fill
 check_placement -verbose
-count_route_violations $build/reports/16_final_drc.rpt
-save_stage 16_final
+count_route_violations $build/reports/17_final_drc.rpt
+save_stage 17_final
+check_port_net_names
 write_def $build/final.def
 write_verilog $build/final.v
 
@@ -18,4 +19,4 @@ source $kit_rc
 extract_parasitics -ext_model_file $kit_dir/rcx_patterns.rules
 write_spef $build/final.spef
 read_spef $build/final.spef
-report_scenes 16_final
+report_scenes 17_final

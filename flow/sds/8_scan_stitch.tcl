@@ -85,6 +85,11 @@ for {set chain 0} {$chain < $column_count} {incr chain} {
     set input_net [[$tile_0 findITerm "scan_up_out\[$chain\]"] getNet]
     set port [$block findBTerm $output_name]
     $port disconnect
+    # In the RTL scan_out is tile 0's scan_up_out, so the net that the port leaves may keep the port's name, and a
+    # reader of the DEF would take the tile's output and the latch below as two drivers of one net.
+    if {[$input_net getName] eq $output_name} {
+        $input_net rename "scan_top_in_$chain"
+    }
     set output_net [odb::dbNet_create $block "scan_top_$chain"]
     $port connect $output_net
     set site [$port getBBox]

@@ -56,8 +56,8 @@ top-floorplan: $(TOP)/5_pdn.odb
 
 # clock trunk to GDS
 # these stages time the slow and fast corners together
-TOP_BACK_FLOW := $(TOP_FLOW) flow/sds/corners.tcl
-TOP_FINAL := $(TOP)/16_final
+TOP_BACK_FLOW := $(TOP_FLOW) flow/sds/corners.tcl tools/layout_hooks.tcl
+TOP_FINAL := $(TOP)/17_final
 
 define top_back_stage
 $(TOP)/$(1).stamp: $(2) $$(TOP_TILE_VIEWS) FORCE
@@ -75,10 +75,13 @@ $(eval $(call top_back_stage,11_clock_tree,$(TOP)/10_clock_trunk.odb))
 $(eval $(call top_back_stage,12_repair,$(TOP)/11_clock_tree.odb))
 $(eval $(call top_back_stage,13_global_route,$(TOP)/12_repair.odb))
 $(eval $(call top_back_stage,14_detail_route,$(TOP)/13_global_route.odb))
-$(eval $(call top_back_stage,15_fill,$(TOP)/14_detail_route.odb))
-$(eval $(call top_back_stage,16_final,$(TOP)/15_fill.odb))
+$(eval $(call top_back_stage,15_eco,$(TOP)/14_detail_route.odb))
+$(eval $(call top_back_stage,16_fill,$(TOP)/15_eco.odb))
+$(eval $(call top_back_stage,17_final,$(TOP)/16_fill.odb))
 
+# written by the final stage; the empty recipe makes make read their dates again after it
 $(TOP)/final.def $(TOP)/final.v $(TOP)/final.spef: $(TOP_FINAL).odb
+	@true
 
 # clock arrival at the port registers, top and tiles, one session a corner
 # The routed reports take global routes in place of straight wires.
@@ -113,8 +116,13 @@ top-route: $(TOP_FINAL).odb
 top-gds: $(TOP)/final.gds $(TOP)/final.v
 
 # whole sign-off run of the top
+# sign-off's bump sources against the power-grid stage's landing
+.PHONY: bump-sources
+bump-sources: $(TOP)/5_pdn.odb
+	python3 scripts/bump_sources.py check $(TOP)/reports/bump_sources.toml signoff/sds.toml
+
 .PHONY: top-signoff
-top-signoff: $(TOP)/final.gds $(TOP)/final.v
+top-signoff: $(TOP)/final.gds $(TOP)/final.v bump-sources views
 	signoff run signoff/sds.toml -j 8
 
 # static IR estimate of the floorplanned mesh
