@@ -233,3 +233,11 @@ sources.VSS = [
 ]
 # bump sources end
 
+# the tile's views that the top is built on, committed with their generator
+[[rebuilt]]
+committed = "views/sds_tile/*.lef"
+built = "build/views/sds_tile/*.lef"
+
+[[rebuilt]]
+committed = "views/sds_tile/*.lib"
+built = "build/views/sds_tile/*.lib"
