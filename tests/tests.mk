@@ -132,42 +132,6 @@ netlist_list = { \
     printf -- '-v %s\n' $(TEST_CELL_MODELS); \
     } > $(1)/run.f
 
-# memory BIST through the TAP on the final netlists, with one macro stuck
-BIST := $(CHECKS)/bist
-BIST_STUCK_MACRO ?= 6
-BIST_STUCK_BIT ?= 37
-
-# $(call bist_simulate,WORK,TOP_NETLIST)
-bist_simulate = $(call regular_copy,$(2),$(1)/top.v); \
-    $(call regular_copy,$(FINAL_TILE_NETLIST),$(1)/tile.v); \
-    $(call netlist_list,$(1),tests/bist/bist_tb.sv); \
-    status=0; \
-    timeout $(CHECK_TIME_LIMIT) $(call simulate,$(1)/run.f,bist_tb,$(1)/bist.log,+stuck_macro=$(BIST_STUCK_MACRO) +stuck_bit=$(BIST_STUCK_BIT)) || status=$$?; \
-    tclsh tests/bist/check.tcl $(1)/bist.log $$status $(BIST_STUCK_MACRO)
-
-.PHONY: bist
-bist:
-	$(need_simulator)
-	@rm -rf $(BIST) && mkdir -p $(BIST)
-	@start=$$(date +%s); \
-	$(call bist_simulate,$(BIST),$(FINAL_TOP_NETLIST)); \
-	echo "bist: $$(( $$(date +%s) - start )) s"
-
-# two macros that trade places in the netlist must fail, because the mask
-# then names the other one
-BIST_BAD := $(CHECKS)/bist_bad
-
-.PHONY: bist-bad
-bist-bad:
-	$(need_simulator)
-	@rm -rf $(BIST_BAD) && mkdir -p $(BIST_BAD)
-	@tclsh tests/cases/bist_swap_macros.tcl $(FINAL_TOP_NETLIST) $(BIST_STUCK_MACRO) $(BIST_BAD)/swapped.v
-	@if ( $(call bist_simulate,$(BIST_BAD),$(BIST_BAD)/swapped.v) ); then \
-	    echo "bist-bad: the check passed two swapped macros"; exit 1; fi
-	@grep -q '^BIST FAIL fail mask' $(BIST_BAD)/bist.log \
-	    || { echo "bist-bad: the check failed, but not on the fail mask"; exit 1; }
-	@echo "bist-bad: failed on two swapped macros as it must"
-
 # launch-on-capture of one pattern through the pipelined scan enable
 CAPTURE := $(CHECKS)/capture
 FINAL_TOP_CHAINS ?= $(BUILD)/sds/scan_chains_top.txt
@@ -292,3 +256,7 @@ fourstate-final:
 	@printf '%s\n' $(abspath $(FOURSTATE_FINAL)/top.v $(FOURSTATE_FINAL)/tile.v) > $(FOURSTATE_FINAL)/netlist.f
 	@$(call fourstate_list,$(FOURSTATE_FINAL)/netlist.f,netlist,$(FOURSTATE_FINAL))
 	@$(call fourstate_cases,netlist,$(FOURSTATE_FINAL))
+
+include tests/bist/bist.mk
+
+include tests/chains/chains.mk

@@ -12,8 +12,6 @@ module bist_tb;
     localparam logic [3:0]  IR_MBIST_STATUS = 4'h9;
     localparam logic [31:0] IDCODE_VALUE = 32'h15D5_0001;
 
-    // a run takes 2,563 core cycles after the acknowledge, about four
-    // status reads of 0.86 us each
     localparam int STATUS_POLLS = 12;
 
     logic core_clk = 1'b0;
@@ -100,7 +98,7 @@ module bist_tb;
         tck = 1'b0;
     endtask
 
-    task automatic tap_shift(bit instruction, int length, logic [31:0] data_in, output logic [31:0] data_out);
+    task automatic tap_shift(bit instruction, int length, logic [63:0] data_in, output logic [63:0] data_out);
         logic unused;
         data_out = '0;
         tap_clock(1, 0, unused);
@@ -118,6 +116,50 @@ module bist_tb;
         $display("BIST FAIL %s", message);
         failures++;
     endfunction
+
+    // a register's length is the smallest delay from tdi to tdo at which
+    // every bit that came out is one that went in. Delays beyond 40 are not
+    // tried, so that at least 24 bits are compared.
+    function automatic int shift_delay(logic [63:0] data_in, logic [63:0] data_out);
+        for (int delay = 0; delay <= 40; delay++) begin
+            bit same;
+            same = 1;
+            for (int i = delay; i < 64; i++) begin
+                if (data_out[i] !== data_in[i - delay]) same = 0;
+            end
+            if (same) return delay;
+        end
+        return -1;
+    endfunction
+
+    localparam logic [63:0] TAP_PATTERN = 64'h3C96_A50F_E1D2_4B87;
+
+    task automatic tap_register(logic [3:0] code, output logic [63:0] data_out, output int length);
+        logic [63:0] unused;
+        tap_shift(1, 4, 64'(code), unused);
+        tap_shift(0, 64, TAP_PATTERN, data_out);
+        length = shift_delay(TAP_PATTERN, data_out);
+    endtask
+
+    task automatic check_idcode;
+        logic [63:0] data_out;
+        int length;
+        tap_register(IR_IDCODE, data_out, length);
+        $display("BIST TAP IDCODE instruction %h value %h length %0d", IR_IDCODE, data_out[31:0], length);
+        if (data_out[31:0] !== IDCODE_VALUE || length != 32) begin
+            fail($sformatf("IDCODE instruction %h read %h with length %0d", IR_IDCODE, data_out[31:0], length));
+        end
+    endtask
+
+    task automatic check_bypass(logic [3:0] code);
+        logic [63:0] data_out;
+        int length;
+        tap_register(code, data_out, length);
+        $display("BIST TAP BYPASS instruction %h captured %b length %0d", code, data_out[0], length);
+        if (data_out[0] !== 1'b0 || length != 1) begin
+            fail($sformatf("BYPASS instruction %h captured %b with length %0d", code, data_out[0], length));
+        end
+    endtask
 
     // both ready outputs stay low while BIST owns the macros
     localparam int RUN_CYCLES = 2563;
@@ -137,18 +179,22 @@ module bist_tb;
         end
     end
 
-    logic [31:0] captured;
+    logic [63:0] captured;
     logic [26:0] status;
     int          stuck_macro;
+    int          stuck_word;
     logic [15:0] expected_mask;
+    logic [7:0]  expected_address;
     bit          finished;
 
     initial begin
-        if (!$value$plusargs("stuck_macro=%d", stuck_macro)) begin
-            $display("BIST FAIL no +stuck_macro given");
-            $finish;
-        end
-        expected_mask = 16'(1) << stuck_macro;
+        // no +stuck_macro is the fault-free run
+        stuck_macro = -1;
+        stuck_word = -1;
+        void'($value$plusargs("stuck_macro=%d", stuck_macro));
+        void'($value$plusargs("stuck_word=%d", stuck_word));
+        expected_mask = stuck_macro < 0 ? 16'h0000 : 16'(1) << stuck_macro;
+        expected_address = stuck_macro < 0 || stuck_word < 0 ? 8'h00 : 8'(stuck_word);
 
         // every reset asserted with the clocks running
         #(RESET_LENGTH);
@@ -162,21 +208,35 @@ module bist_tb;
 
         // Test-Logic-Reset selects IDCODE
         tap_clock(0, 0, captured[0]);
-        tap_shift(0, 32, 32'd0, captured);
-        if (captured !== IDCODE_VALUE) fail($sformatf("IDCODE %h", captured));
+        tap_shift(0, 32, 64'd0, captured);
+        $display("BIST TAP IDCODE after reset value %h", captured[31:0]);
+        if (captured[31:0] !== IDCODE_VALUE) fail($sformatf("IDCODE after reset read %h", captured[31:0]));
 
         // start on every macro
-        tap_shift(1, 4, 32'(IR_MBIST_CTRL), captured);
+        tap_shift(1, 4, 64'(IR_MBIST_CTRL), captured);
         if (captured[3:0] !== 4'b0001) fail($sformatf("instruction capture %b", captured[3:0]));
         started = 1;
-        tap_shift(0, 17, {15'd0, 16'hFFFF, 1'b1}, captured);
+        tap_shift(0, 17, {47'd0, 16'hFFFF, 1'b1}, captured);
         $display("BIST started at %0t", $realtime);
 
-        tap_shift(1, 4, 32'(IR_MBIST_STATUS), captured);
+        tap_shift(1, 4, 64'(IR_MBIST_STATUS), captured);
+        tap_shift(0, 27, 64'd0, captured);
+        status = captured[26:0];
+        $display("BIST status while running busy %b done %b refused %b fail mask %h first address %h", status[0],
+                 status[1], status[2], status[18:3], status[26:19]);
+        if (status !== 27'd1) fail($sformatf("status %h while running, expected busy alone", status));
+
+        // the TAP's own registers are read while the run goes on, to keep the
+        // simulation short
+        check_idcode();
+        check_bypass(4'hF);
+        check_bypass(4'h0);
+
+        tap_shift(1, 4, 64'(IR_MBIST_STATUS), captured);
         finished = 0;
         for (int poll = 0; poll < STATUS_POLLS && !finished; poll++) begin
             repeat (10) tap_clock(0, 0, captured[0]);
-            tap_shift(0, 27, 32'd0, captured);
+            tap_shift(0, 27, 64'd0, captured);
             status = captured[26:0];
             finished = status[0] === 1'b0 && (status[1] === 1'b1 || status[2] === 1'b1);
         end
@@ -188,18 +248,24 @@ module bist_tb;
         if (!finished) fail($sformatf("no done or refused after %0d status reads", STATUS_POLLS));
         if (status[2] !== 1'b0) fail("start refused");
         if (status[18:3] !== expected_mask) begin
-            fail($sformatf("fail mask %h, macro %0d stuck, expected %h", status[18:3], stuck_macro, expected_mask));
+            fail($sformatf("fail mask %h, expected %h", status[18:3], expected_mask));
         end
-        if (status[26:19] !== 8'h00) fail($sformatf("first failing address %h, expected 00", status[26:19]));
+        if (status[26:19] !== expected_address) begin
+            fail($sformatf("first failing address %h, expected %h", status[26:19], expected_address));
+        end
         if (failures == 0) begin
-            $display("BIST macro %0d named by fail mask %h", stuck_macro, status[18:3]);
+            if (stuck_macro < 0) begin
+                $display("BIST every macro passed, fail mask %h", status[18:3]);
+            end else begin
+                $display("BIST macro %0d named by fail mask %h", stuck_macro, status[18:3]);
+            end
             $display("BIST PASS");
         end
         $finish;
     end
 
     initial begin
-        #20us;
+        #40us;
         $display("BIST FAIL watchdog at %0t", $realtime);
         $finish;
     end

@@ -1,15 +1,26 @@
-# usage: tclsh chains_swap_si.tcl NETLIST CHAIN_FILE OUTPUT
-# swaps the SI connections of flops 40 and 90 of segment down 5
+# usage: tclsh chains_swap_si.tcl NETLIST CHAIN_FILE OUTPUT [DIRECTION INDEX FIRST SECOND]
+# swaps the SI connections of two flops of one segment, flops 40 and 90 of
+# segment down 5 unless others are given
 
-lassign $argv netlist_file chain_file output_file
+lassign $argv netlist_file chain_file output_file direction index first second
+if {$direction eq ""} {
+    lassign {down 5 40 90} direction index first second
+}
 
 set channel [open $chain_file]
 set chains [read $channel]
 close $channel
-set start [string first "segment down 5 " $chains]
+set start [string first "segment $direction $index " $chains]
+if {$start < 0} {
+    puts stderr "chains_swap_si: no segment $direction $index in $chain_file"
+    exit 1
+}
 set names {}
-foreach position {40 90} {
-    regexp -start $start "\nflop $position (\\S+) " $chains -> name
+foreach position [list $first $second] {
+    if {![regexp -start $start "\nflop $position (\\S+) " $chains -> name]} {
+        puts stderr "chains_swap_si: no flop $position in segment $direction $index"
+        exit 1
+    }
     lappend names $name
 }
 

@@ -1,14 +1,20 @@
-# usage: tclsh chains_tie_se.tcl NETLIST CHAIN_FILE OUTPUT
-# ties the SE pin of flop 100 of segment up 7 low, which leaves the SI and QN
-# connections as listed
+# usage: tclsh chains_tie_se.tcl NETLIST CHAIN_FILE OUTPUT [DIRECTION INDEX POSITION]
+# ties the SE pin of one flop low, flop 100 of segment up 7 unless another is
+# given, which leaves the SI and QN connections as listed
 
-lassign $argv netlist_file chain_file output_file
+lassign $argv netlist_file chain_file output_file direction index position
+if {$direction eq ""} {
+    lassign {up 7 100} direction index position
+}
 
 set channel [open $chain_file]
 set chains [read $channel]
 close $channel
-set start [string first "segment up 7 " $chains]
-regexp -start $start "\nflop 100 (\\S+) " $chains -> name
+set start [string first "segment $direction $index " $chains]
+if {$start < 0 || ![regexp -start $start "\nflop $position (\\S+) " $chains -> name]} {
+    puts stderr "chains_tie_se: no flop $position in segment $direction $index of $chain_file"
+    exit 1
+}
 
 set channel [open $netlist_file]
 set text [read $channel]
