@@ -28,9 +28,12 @@ help:
 	@echo "make top-gds        top clock trunk and tree, routing and GDS on the routed tile"
 	@echo "make top-arrivals   clock arrival at every port register after the tree"
 	@echo "make top-signoff    whole sign-off run of the routed top"
+	@echo "make views          hand-off views of both routed levels and their manifest"
 	@echo "make signoff        every level to GDS, both sign-off runs and the own checks"
 	@echo "make flat-timing    flat timing across both levels (FINAL_* give the inputs)"
-	@echo "make bist           March C- through the TAP on the netlist with one stuck bit"
+	@echo "make bist           March C- through the TAP on the netlists, clean and with each macro stuck"
+	@echo "make scan-chains    chain definitions of the whole block"
+	@echo "make chains-final   chain trace and shift simulation of both final netlists"
 	@echo "make capture        one launch-on-capture pattern on the netlist"
 	@echo "make final-targets  targets that the sign-off command does not measure"
 	@echo "make fourstate      four-state reset check of the RTL"
@@ -105,7 +108,9 @@ $(eval $(call tile_route_stage,11_detail_route,$(TILE)/10_global_route.odb))
 $(eval $(call tile_route_stage,12_fill,$(TILE)/11_detail_route.odb))
 $(eval $(call tile_route_stage,13_final,$(TILE)/12_fill.odb))
 
+# written by the final stage; the empty recipe makes make read their dates again after it
 $(TILE)/final.def $(TILE)/final.v $(TILE)/final.spef: $(TILE_FINAL).odb
+	@true
 
 # GDS with the kit's cell layouts
 KIT_VIEWS := $(FLOW_HOME)/platforms/asap7
@@ -213,11 +218,12 @@ clean-tile:
 FORCE:
 
 -include $(sort $(wildcard flow/*/*.mk model/*.mk tests/*.mk tb/*.mk))
+include flow/views.mk
 
 # every level from RTL to GDS, the sign-off command at each level, then the
 # project's own checks on the final netlists, parasitics and reports
-FINAL_CHECKS := FINAL_TOP_NETLIST=$(BUILD)/signoff/sds/parasitics/final.v \
-    FINAL_TILE_NETLIST=$(BUILD)/signoff/sds_tile/parasitics/final.v \
+FINAL_CHECKS := FINAL_TOP_NETLIST=$(BUILD)/sds/final.v \
+    FINAL_TILE_NETLIST=$(BUILD)/sds_tile/final.v \
     FINAL_TOP_DEF=$(BUILD)/sds/final.def FINAL_TILE_DEF=$(BUILD)/sds_tile/final.def \
     FINAL_TILE_LEF=$(BUILD)/sds_tile/views/sds_tile.lef \
     FINAL_TOP_SPEF_SS=$(BUILD)/signoff/sds/parasitics/SS.spef FINAL_TOP_SPEF_FF=$(BUILD)/signoff/sds/parasitics/FF.spef \
@@ -229,7 +235,7 @@ signoff:
 	@status=0; \
 	$(MAKE) --no-print-directory tile-signoff || status=1; \
 	$(MAKE) --no-print-directory top-signoff || status=1; \
-	for check in flat-timing bist capture fourstate-final final-targets chains; do \
+	for check in flat-timing bist capture fourstate-final final-targets chains chains-final; do \
 	    $(MAKE) --no-print-directory $$check $(FINAL_CHECKS) || status=1; \
 	done; \
 	exit $$status
