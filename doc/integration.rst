@@ -10,9 +10,13 @@ Interface specification, and the design in the Specification.
 Views
 -----
 
-The views below are built by the Makefile from the signed-off databases of
-both levels. The flow now reaches detailed placement, and of these views only
-the tile's LEF and Liberty, which the top uses, are built so far.
+``make views`` collects the views below from the routed databases of both
+levels into ``build/views``, with a manifest that gives each view's
+generator, the commit and a sha256 checksum. It reads the layouts as they
+stand, so ``make tile-views`` and ``make top-gds`` come first. The tile's
+LEF and Liberty, on which the top is built, are also kept in the repository
+(``views/sds_tile``), and the top's sign-off run compares them with the ones
+just built.
 
 .. list-table::
    :header-rows: 1
@@ -29,13 +33,16 @@ the tile's LEF and Liberty, which the top uses, are built so far.
        for the tile)
    * - Liberty
      - ``sds``, ``sds_tile``
-     - one timing view per corner, SS (0.63 V, 100 C) and FF (0.77 V, 0 C)
+     - one timing view per corner, SS (0.63 V, 100 C), TT (0.70 V, 25 C)
+       and FF (0.77 V, 0 C), each written in a session of its own from an SDC
+       without the driving cell
    * - netlist
      - ``sds``, ``sds_tile``
      - final Verilog with the scan chains stitched
    * - SPEF
      - ``sds``, ``sds_tile``
-     - extracted parasitics, one file per corner
+     - extracted parasitics, one file per level that serves every corner,
+       because the kit has one set of extraction rules
    * - SDC
      - ``sds``, ``sds_tile``
      - constraints by mode (``func``, ``shift``, ``capture``, and ``bist`` for
@@ -46,7 +53,9 @@ the tile's LEF and Liberty, which the top uses, are built so far.
        each flop's polarity, and its lockup latches
    * - reports
      - ``sds``, ``sds_tile``
-     - chain simulation, BIST simulation and static IR drop
+     - chain simulation (runs record "Closure of the top"), BIST simulation
+       ("BIST on the final netlists") and static IR drop ("Static IR drop of
+       the routed top and tile")
 
 The weight-FIFO macros are the kit's ``fakeram7_256x256`` with its abstract
 layout and typical-only timing. The chip replaces them with the real macro
@@ -55,7 +64,7 @@ views, and every FIFO timing figure is an estimate until then.
 Placement against the array and the buffer
 ------------------------------------------
 
-The strip is 120.204 by 1,515.510 um. Coordinates below are measured from its
+The strip is 120.204 by 1,517.670 um. Coordinates below are measured from its
 south-west corner, with north at the top.
 
 .. list-table::
@@ -235,6 +244,93 @@ edge up to the next one, and changes ``scan_in`` at least 2 ns before a
 rising edge. The constraints give both ports a second cycle at 1.0 ns on the
 strength of these rules.
 
+Scan chain definitions
+----------------------
+
+The chain definitions of the whole block are one text file,
+``build/sds/scan_chains.txt``, which ``make scan-chains`` joins from the
+segments that the layout of each level records. Every line is a record whose
+first word names it, and a line that starts with ``#`` is a comment. The
+records ahead of the first chain give the shift and capture settings of
+`Test access`_, and each chain follows as one ``chain`` record and its flops
+and latches in shift order. An instance inside a tile is named by the tile's
+instance, a slash and its name in ``sds_tile``
+(``g_tile[3].u_tile/u_input.input_data[256]$_DFFE_PP_``). The top's own cells
+have no prefix. Times are in ns from a rising edge of ``core_clk``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Record
+     - Fields
+     - Meaning
+   * - ``design``
+     - NAME
+     - the top module, ``sds``
+   * - ``clock``
+     - PORT PERIOD FALL
+     - shift clock, its period and the time of its falling edge
+   * - ``constant``
+     - PORT VALUE
+     - a port held at VALUE through shift and capture
+   * - ``enable``
+     - PORT VALUE STAGES
+     - scan enable, its value while shifting, and the number of rising
+       edges that it takes from the port to every scan flop
+   * - ``scan_in_change``
+     - FROM TO
+     - window in which ``scan_in`` may change
+   * - ``scan_out_strobe``
+     - FROM TO
+     - window in which ``scan_out`` is stable and strobed
+   * - ``capture``
+     - PERIOD PULSES LOW
+     - at-speed period, number of at-speed pulses, and the number of load
+       pulses at the end of a load for which the ``scan_en`` port is low
+   * - ``chain``
+     - INDEX SCAN_IN SCAN_OUT LENGTH OUTPUT_INVERTED
+     - start of a chain, its ports, its number of flops, and 1 where
+       ``scan_out`` carries the complement of ``scan_in``
+   * - ``flop``
+     - POSITION INSTANCE INVERTED
+     - scan flop, position 1 next to ``scan_in``, and 1 where its QN carries
+       the complement of the bit that entered at ``scan_in``
+   * - ``lockup``
+     - AFTER INSTANCE INVERTED
+     - lockup latch behind flop AFTER, and 1 where its Q carries the
+       complement of that bit
+
+Chain i runs from ``scan_in[i]`` down through tiles 0 to 7, up through tiles
+7 to 0 and through one top segment to ``scan_out[i]``, with a lockup latch at
+the end of each of its 17 segments. The latches add no shift cycle. A bit that
+the first flop takes at one shift pulse is strobed at ``scan_out`` after the
+LENGTH-th pulse, counted from that one. The chains hold 2,715 to 2,724
+flops.
+
+A flop's state, the value that its D input takes at a capture pulse, is the
+complement of its QN. To load state s into a flop, ``scan_in`` carries
+s XOR INVERTED XOR 1 at the flop's load pulse. A captured state s leaves at
+``scan_out`` as s XOR INVERTED XOR 1 XOR the chain's OUTPUT_INVERTED.
+
+Scan enable takes STAGES rising edges to reach every flop, so that many
+pulses after a change at the port still act on the earlier value. After
+``scan_en`` rises, the third pulse is the first shift. In a launch-on-capture
+pattern the port is low for the last LOW load pulses, which still shift, and
+the launch and capture pulses follow. The first unload strobe comes before
+the next slow pulse. Every pattern must load 0 into the top's last reset
+pipeline stage (Specification, Scan enable and launch-on-capture).
+
+``make chains-final`` holds the file to the final netlists of both levels
+together. It traces every chain back from ``scan_out`` through the top and
+the tiles, cell by cell, and compares each flop, latch and polarity with the
+file. It then simulates both netlists while all 32 chains shift a flush of
+zeros that carries a single one, a flush of ones that carries a single zero,
+and a 0011 flush, and checks every bit at its strobe against LENGTH and
+OUTPUT_INVERTED. Each chain starts its pattern 7 cycles after the one before,
+so that a bit that crosses into another chain arrives at the wrong cycle.
+While the clock is high, ``scan_out`` must still show the bit of the last
+strobe, which checks the latch at the end of every chain.
+
 Power
 -----
 
@@ -245,11 +341,13 @@ peak workload's own power, 2.0% in the top and 0.4% in the tiles, which is
 the specification's 3% at 1.25 times that power. The drop outside the bumps is
 the chip's. Each active macro is counted at 5 mW.
 
-The power and drop figures so far are estimates. A tile draws about 42 mW at
-TT with an input activity of 0.2, or 4.6 W/mm2, and the static estimates give
-a worst drop of 0.87% in the top (1.09% at 1.25 times the power) and 0.17% in
-a tile. The power and IR checks of sign-off have not been run yet, and the
-workload's own activity will replace the assumed one there.
+Measured on the routed layouts at 1.25 times the workload's power (the
+sign-off power tables of the workload test), with every macro at 5 mW, the
+top drops 0.969% on VDD and 0.993% on VSS and a tile 0.151% and 0.150%, so
+the two levels add to 1.120% and 1.143% against 3%. The sign-off drop checks
+at the workload's own power read 0.086% in the tile and about 0.5% in the
+top. Each bump lands on five 2 um M9 fingers at a 3 um pitch, which cover
+14 um of its 16 um pad.
 
 Port timing budgets
 -------------------

@@ -657,9 +657,9 @@ Status fields other than busy are stable once done or refused is set.
 Scan
 ----
 
-There are 32 chains. Chain i starts at ``scan_in[i]``, runs through a top
-segment, down through tiles 0 to 7, back up through tiles 7 to 0 and through
-a last top segment to ``scan_out[i]``. Each segment ends in a lockup latch
+There are 32 chains. Chain i starts at ``scan_in[i]``, which enters tile 0
+directly, runs down through tiles 0 to 7, back up through tiles 7 to 0 and
+through one top segment to ``scan_out[i]``. Each segment ends in a lockup latch
 that is transparent while ``core_clk`` is low. ``scan_en`` is registered once
 in the top and once more at each tile's north edge, and the top's own scan
 flops use an equal second stage, so every scan flop sees ``scan_en`` two

@@ -495,13 +495,15 @@ Memory BIST
 
 March C− (⇑w0, ⇑(r0,w1), ⇑(r1,w0), ⇓(r0,w1), ⇓(r1,w0), ⇑r0) runs on every
 macro at 1.0 GHz, started and read through the TAP. The final-netlist BIST
-simulation holds one bit of one named macro stuck in the project's macro model
-and must read that macro's bit, and only it, in the fail mask.
+simulation runs once without a fault, when every macro must pass, and once for
+each of the 16 macros with one bit of that macro stuck in the project's macro
+model, when the fail mask must name that macro alone. The same testbench reads
+the TAP's IDCODE and checks BYPASS.
 
 Floorplan
 ---------
 
-The die is a strip of 120.204 by 1,515.510 um (12.6:1) between the unified
+The die is a strip of 120.204 by 1,517.670 um (12.6:1) between the unified
 buffer on the west and the array on the east. From north to south it holds
 the top logic block, the macro field and tiles 0 to 7. The FIFO and the top
 logic are at the north end, which is the array's corner end, and ``wl_*``
@@ -521,21 +523,21 @@ Heights below are measured from the south edge.
      - Height (um)
      - Derivation
    * - margin
-     - 1,514.430 to 1,515.510
+     - 1,516.590 to 1,517.670
      - 1.080
      - core margin, with the die height rounded up to whole rows of 0.27 um
    * - top logic block
-     - 1,424.336 to 1,514.430
-     - 90.094
+     - 1,426.352 to 1,516.590
+     - 90.238
      - 90 um, estimate, with the rounding of the row above
    * - gap
-     - 1,422.336 to 1,424.336
+     - 1,424.352 to 1,426.352
      - 2.000
      -
    * - macro field
-     - 750.336 to 1,422.336
-     - 672.000
-     - 8 macro rows of 84 um
+     - 750.336 to 1,424.352
+     - 674.016
+     - 8 macro rows of 84 um, 0.288 um apart
    * - gap
      - 740.184 to 750.336
      - 10.152
@@ -640,7 +642,7 @@ column (x = 1.080 um) is mirrored so that both pin edges face a centre channel
 of 120.204 - 2 x 33.25 - 2 x 1.08 = 51.544 um, which holds the group select,
 the read and write pipelines, the hold buffers at the macro inputs and the
 clock trunk buffers. The east column stands at x = 85.874 um. Macro row r
-(r = 0 to 7, row 0 to the north) is at y = 750.336 + 84(7 - r) um, and group
+(r = 0 to 7, row 0 to the north) is at y = 750.336 + 84.288(7 - r) um, and group
 g takes rows 2g and 2g+1, so group 0 is nearest the top logic. Macros m = 0
 and 2 of each group are in the west column and m = 1 and 3 in the east
 column, which keeps bits 255:0 of every DMA half line west of the channel and
@@ -771,9 +773,12 @@ Power grid
 ----------
 
 Bumps are on a 50 um grid with VDD and VSS alternating, so each rail has one
-bump per 5,000 um2. M9 straps are as wide as the pads and fed along the pad's
-length. M9, M8 and M7 form the top mesh, which drops to the tiles' M6 straps
-and to M5 straps over the macros. Every rail is fed only from the bumps.
+bump per 5,000 um2. Each bump lands on five M9 fingers, 2 um wide (the kit's
+largest M9 width) at a 3 um pitch, which cover 14 um of the 16 um pad and run
+46 um along the strip. The M8 straps of the core grid cross the fingers every
+6 um and join them. M9, M8 and M7 form the top mesh, which drops to the
+tiles' M6 straps and to M5 straps over the macros. Every rail is fed only
+from the bumps, at nine points a bump on the outer and middle fingers.
 
 The specification's limit of 3% at 1.25 times peak-workload power is
 3 / 1.25 = 2.4% at the workload's own power, which is what the power analysis
@@ -800,7 +805,7 @@ estimate is higher, about 42 mW a tile at TT with an input activity of 0.2
 after a trial clock tree, or 4.6 W/mm2 over its 9,161 um2. At that density the
 5,000 um2 served by one VDD bump draws about 23 mW, or 33 mA at 0.7 V, so for
 14 mV the mesh from a bump to the farthest point it serves must be at most
-about 0.4 ohm effective. The top grid has an M9 strap of 16 by 46 um under
+about 0.4 ohm effective. The top grid has five M9 fingers of 2 by 46 um under
 each bump, M8 straps 2.0 um wide at a 6.0 um pitch over the whole die, and M7
 straps 0.544 um wide at a 1.28 um pitch over the tiles and a 5.12 um pitch
 elsewhere.
@@ -929,18 +934,23 @@ channel and 30 ps of offset at each tile, the path needs
 (970 - out) + (970 - in) + 10 + 60 <= 970, so the two budgets must add to at
 least 1,040 ps. They add to 1,050.
 
-The minimum input delays of the bank inputs (``ub_rdata``) are -100 ps and
-of the command inputs (``cmd_in_*``) -50 ps, so the tile holds these inputs
-before its own edge. The top's tree reaches a tile pin 0.46 to 0.48 ns after
-the root at FF. Sign-off's 5% early and late derates credit no common path
-between the top's reference register and a tile, so a path from a top input
-port into a tile loses 0.1 x 0.55 ns of hold, about 55 ps, and the 8 ps
-uncertainty and up to 25 ps between a tile's registers and the top's mean
-come on top. A command input comes from a register of the tile above, whose
-own clock-to-output path counts, and needs half as much. Scan inputs come
-from a lockup latch, and the reset and scan-enable stage inputs have a long
-budget that 100 ps of hold at FF would take three times over at SS, so these
-keep 0 and the top repairs their few nets.
+The minimum input delays of the bank inputs (``ub_rdata``) are -40 ps and
+of the command inputs (``cmd_in_*``) 0 ps. The top times a path from an input
+port into a tile from the port's budget, whose reference register is clocked
+early while the tile is clocked late, and sign-off's 5% derates credit no
+common path at a tile's edge. With the top's tree reaching the tile pins
+about 0.5 ns after the root at FF, that costs about 0.1 x 0.54 ns = 54 ps of
+hold, with the 8 ps uncertainty on top. The port buffer and its wire pay
+part of it. The budgets were first set to -100 ps and -50 ps, and the routed
+top of the second pass then held the bank inputs 75.0 ps above their checks
+at FF (worst of 4,096 tile pins) and the command inputs 104.8 ps (worst of
+344). The padding that the tile added for those budgets cost the bank inputs
+12 ps of setup at SS in the top. The budgets were therefore raised by 60 ps
+and 50 ps, which leaves about 15 ps and 55 ps at the top for the difference
+between the tile's timing views and flat timing. Scan inputs come from a
+lockup latch, and the reset and scan-enable stage inputs have a long budget
+that 100 ps of hold at FF would take three times over at SS, so these keep
+0 and the top repairs their few nets.
 
 A scan segment leaves its tile through a lockup latch that opens on the
 falling edge, 500 ps into the cycle. The output side keeps
@@ -951,57 +961,113 @@ side 970 - 750 = 220 ps to the first scan flop. The budgets again add to
 Size
 ----
 
-The sizes below count instances as placed, before the clock tree and
-routing. They were first planned as estimates and are now measured at the
-first synthesis and placement of each level. Nothing is padded and no
-function is cut to meet the specification's size.
+The tables count instances by origin, taken from the routed netlists and
+DEFs by ``scripts/placed_breakdown.tcl``, at the layouts of the closure pass
+(run record "Closure of the top"). Nothing is padded and no function is cut
+to meet the specification's size. ``INSTR_QUEUE_DEPTH`` is 8, the least of
+its range. Each queue entry holds 46 bits and costs about 160 synthesized
+cells, so every larger depth moves the total further from 224,000.
 
-.. list-table::
+.. list-table:: Instances by origin
    :header-rows: 1
 
-   * - Level
-     - Synthesized, planned
-     - Synthesized, measured
-     - Placed, planned
-     - Placed, measured
-   * - tile
-     - about 21,000 (9,500 flops)
-     - 23,268 (10,243 registers, 1 clock gate)
-     - about 26,000
-     - 26,433 (25,229 cells, 1,204 taps and end caps)
-   * - top
-     - about 16,000 at a queue depth of 16
-     - 18,065 at depth 16, 16,805 at depth 8 (5,072 registers, 5 clock
-       gates)
-     - about 32,000
-     - 69,892 (51,162 cells, 16 macros, 18,714 taps)
-   * - block
+   * - Origin
+     - Tile, placed
+     - Tile, routed
+     - Top, placed
+     - Top, routed
+   * - synthesized logic, registers swapped for scan flops
+     - 23,127
+     - 23,127
+     - 16,735
+     - 16,750
+   * - lockup latches
+     - 64
+     - 64
+     - 32
+     - 32
+   * - port buffers
+     - 1,319
+     - 1,319
+     - 10,482
+     - 10,482
+   * - scan-enable buffers
+     - 1
+     - 1
+     - 1
+     - 1
+   * - setup, slew and load repair
+     - 741
+     - 740
+     - 28,672
+     - 25,011
+   * - clock tree
+     - 0
+     - 253
+     - 0
+     - 381
+   * - hold repair
+     - 0
+     - 2,604
+     - 0
+     - 6,998
+   * - cells
+     - 25,252
+     - 28,109
+     - 55,923
+     - 59,655
+   * - macros
      -
      -
-     - 8 x 26,000 + 32,000 = 240,000
-     - 8 x 26,433 + 69,892 = 281,356 (253,010 without taps)
+     - 16
+     - 16
+   * - taps and end caps
+     - 1,204
+     - 1,204
+     - 18,734
+     - 18,734
 
-The placed total is 26% over the specification's estimate of about 224,000.
-Most of the excess is in the top: 34,269 timing-repair buffers against the
-plan's 10,600 port buffers and repeaters, and 18,714 taps in the rows of the
-bands and channels. Of the repair buffers about 10,500 are port buffers and
-most of the rest are repeaters on the FIFO buses across the macro field. The
-tile is 2% over its plan. Of its 10,243 registers the skew holds 8,514
-(7,936 delay stages, 512 row output registers and 66 in the valid and swap
-lines), and the conversion, input register, command queue and bank reader
-hold 1,720.
+Synthesis gives the tile 23,268 cells (10,243 registers, 1 clock gate) and
+the top 16,734 (5,072 registers, 19 clock gates). Of the tile's registers the
+skew holds 8,514 (7,936 delay stages, 512 row output registers and 66 in the
+valid and swap lines), and the conversion, input register, command queue and
+bank reader hold 1,720.
 
-``INSTR_QUEUE_DEPTH`` is set to 8, the least of its range. Each entry holds
-46 bits and costs about 160 synthesized cells (18,065 - 16,805 = 1,260 for 8
-entries), so every larger depth moves the total further from 224,000.
+The routed block holds 8 x 28,109 + 59,655 + 16 = 284,543 cells and macros,
+or 312,909 instances with the 28,366 taps. This is the planned size from the
+closure pass on, in place of the first plan's 240,000 placed. It is 27% over
+the specification's estimate of about 224,000 (40% with taps). The excess is
+in three places:
 
-The counts are taken before clock tree synthesis, hold repair and routing,
-which add cells at both levels. At the RTL freeze (commits c8e2b72 and
-22194fb) a placed tile holds 25,252 cells and 1,204 taps, and the placed top
-58,381 cells, 24 blocks and 18,734 taps, so the block has 288,787 placed
-instances, or 260,421 without taps. After routing a tile holds 28,711 cells,
-3,474 of them delay cells for hold, and the top 63,585. The share of SLVT cells is 0.2% in the
-tile's synthesis and 0.0% once placed, and 6.5% in the top's synthesis,
+- The top's wires. The strip is 1.5 mm long, and the bank, row, FIFO and
+  ``wl_*`` buses cross it, so the top holds 10,482 port buffers (every bank
+  and row bit has a buffer in the band level with its tile pin) and 25,011
+  repeaters and sized buffers, against the plan's 10,600 port buffers and
+  repeaters together.
+- Hold repair, 20,832 delay cells in the tiles and 6,998 in the top. Sign-off
+  credits no common clock path at a tile's edge or at a port budget's
+  reference register, and the tree reaches the registers 0.54 ns after the
+  root at FF, so every path from an input port or across a tile edge loses
+  about 10% of that, 54 ps, plus the 8 ps uncertainty. In the top, 2,267 of
+  the delay cells pad the DMA inputs into the skid registers and 2,200 the
+  tiles' row outputs on their way to the row ports. In each tile most of the
+  2,604 pad the bank inputs and the short shift paths between skew flops. The
+  closure pass raised the tile's input hold budgets from the measured margins
+  (see `Tile port budgets`_), which took 870 delay cells out of each tile.
+- Taps. ASAP7 needs a tap every 25 um in every row, and the top's bands,
+  channels and macro field have 5,621 rows, so the top holds 18,734 taps.
+
+The top's row-output padding stays in the top rather than in the tiles.
+The hold loss at a row port depends on the top's insertion delay and on the
+port budgets' reference register, which the tile cannot see. A tile output
+holds 21.6 ps after its clock at FF, and the top needs about 58 ps there, so
+each of the 4,608 row bits needs the same delay on either side of the tile
+edge. Padded in the tile, the delay would be fixed for all eight copies at
+the worst tile's need, and it would sit inside the tile's 58% core. Padded in
+the top, it sits in the bands beside each port buffer and follows each
+tile's own loss.
+
+The share of SLVT cells is given in the run record "Closure of the top",
 against the specification's 28%.
 
 Verification

@@ -250,6 +250,57 @@ with the routed, extracted layout (hold at FF). Synthesis rows give no timing, b
      - 64
      -
      - Second routed pass
+   * - tile sign-off run 6
+     - e64b9b2
+     - whole run, SIGNOFF PASS, recorded; bank and command input hold
+       budgets -40 and 0 ps
+     - +28.3
+     - 0
+     - +9.4
+     - 0
+     - 0
+     - 4,913.8
+     - Closure of the top
+   * - top closure, run A
+     - 
+     - routed; slew-bounded tree, 292-row tile
+     - -187.7
+     - 
+     - 
+     - 0
+     - 5
+     - 
+     - Closure of the top
+   * - top closure, run B
+     - 
+     - routed; a leaf buffer copy for each macro
+     - -18.6
+     - -199
+     - +6.3
+     - 0
+     - 5
+     - 
+     - Closure of the top
+   * - top closure, run D
+     - 
+     - routed; wide leaves cut, 300-row tile
+     - -56.2
+     - -1,812
+     - +6.1
+     - 0
+     - 0
+     - 
+     - Closure of the top
+   * - top closure, run F (final)
+     - e64b9b2
+     - whole sign-off run, SIGNOFF FAIL on setup; misses in signoff/pending
+     - -30.6
+     - -4,062
+     - +4.8
+     - 0
+     - 0
+     - 
+     - Closure of the top
 
 The tile's area is its placed cell area in a core of 8,748 um2. The top's is
 the placed area of its cells, macros and tiles, 70% of its core.
