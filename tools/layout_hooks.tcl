@@ -25,15 +25,16 @@ proc repair_routed {rules setup_margin hold_margin} {
     repair_routed_timing -setup_margin $setup_margin -hold_margin $hold_margin
 }
 
-# ECO round on the routed database: setup by threshold swaps and sizes
-# alone, which leave the wires in place, and hold cells only at ends that
-# miss; slew and load are repaired only when a limit is broken; at most two
-# rounds, each kept for any gain, since the misses left here are a few ps
-proc repair_routed_eco {rules setup_margin repair_limits} {
+# ECO round on the routed database: setup by threshold swaps, sizes and
+# removed buffers, which add no wires, and hold cells only at ends under the
+# hold margin; slew and load are repaired only when a limit is broken; at
+# most three rounds, each kept for any gain, since the misses left here are
+# a few ps
+proc repair_routed_eco {rules setup_margin repair_limits {hold_margin 0}} {
     set_extraction_rules_file $rules
     set limits [expr {$repair_limits ? {} : {-skip_design}}]
-    repair_routed_timing -rounds 2 -all_gains -setup_margin $setup_margin -hold_margin 0 \
-        -repair_args {-sequence {vt_swap size}} -hold_args {-hold_missed_only} {*}$limits
+    repair_routed_timing -rounds 3 -all_gains -setup_margin $setup_margin -hold_margin $hold_margin \
+        -repair_args {-sequence {vt_swap size unbuffer}} -hold_args {-hold_missed_only} {*}$limits
 }
 
 # violations of the routed database, without routing
