@@ -5,6 +5,26 @@ source flow/sds/clock_leaves.tcl
 
 # port budgets now count from the tree's mean arrival
 open_top 11_clock_tree
+
+# Setup repair before the tree can leave a buffer of its own between a port and the logic, in place of the port
+# buffer, and the repairs below then removed one such buffer, so that the port met logic. Every buffer that stands on
+# a port's net is kept from here on.
+set kept 0
+foreach bterm [[ord::get_db_block] getBTerms] {
+    set net [$bterm getNet]
+    if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} {
+        continue
+    }
+    foreach iterm [$net getITerms] {
+        set inst [$iterm getInst]
+        if {[string match BUF* [[$inst getMaster] getName]] && ![$inst isDoNotTouch]} {
+            $inst setDoNotTouch 1
+            incr kept
+        }
+    }
+}
+puts "buffers on port nets newly kept: $kept"
+
 set ::clock_tree_built 1
 read_mode_corners
 source $kit_rc

@@ -5,7 +5,7 @@ source tools/layout_hooks.tcl
 
 open_top 13_global_route
 set ::clock_tree_built 1
-read_mode_corners
+define_mode_corners
 source $kit_rc
 set_dont_use $kit_dont_use
 set_routing_layers -signal $min_routing_layer-$max_routing_layer
@@ -16,14 +16,23 @@ detailed_route \
     -top_routing_layer $max_routing_layer \
     -verbose 1
 
+# the constraints on extracted wires, and the wires extracted again for the ports' loads
+extract_for_timing $kit_dir/rcx_patterns.rules
+read_mode_constraints
+extract_for_timing $kit_dir/rcx_patterns.rules
+
 # repair on extracted wires
 # Global routes leave a few tens of ps of setup and hold that only the routed
 # wires show, so both are repaired once more and the touched nets are routed
-# again. Setup keeps 10 ps in hand, since sign-off times one corner at a
-# time and the flow both together.
-set setup_margin 10
-set hold_margin 6
+# again. Sign-off extracts the clock trunk about 20 ps slower than the
+# router does, and the port paths, which share no clock path with their
+# reference register, then lose about 10 ps of setup and 8 ps of hold to the
+# derates. Both margins cover that.
+set setup_margin 15
+set hold_margin 10
 with_hold_cells {repair_routed $kit_dir/rcx_patterns.rules $setup_margin $hold_margin}
+# the repair leaves its working parasitics in the session
+extract_for_timing $kit_dir/rcx_patterns.rules
 report_scenes 14_detail_route
 
 save_stage 14_detail_route

@@ -10,18 +10,23 @@ source tools/layout_hooks.tcl
 # again, and writes what is left. It runs at the flow's pinned thread count, so that it repeats exactly.
 open_top 14_detail_route
 set ::clock_tree_built 1
-read_mode_corners
+define_mode_corners
 source $kit_rc
 set_dont_use $kit_dont_use
 set_routing_layers -signal $min_routing_layer-$max_routing_layer
 
-# Setup keeps 5 ps in hand and is repaired by threshold swaps and sizes alone: new buffers in the crowded macro
-# channels left thousands of routing violations, and the round was undone. Hold is padded only where it misses,
-# since the stage before kept 6 ps at every end that it could. Slew and load are repaired only where a limit of the
-# cells is broken (remap74500/C, 0.410 ns at sign-off in the second pass, a 211 um net that the router took round
-# crowded channels after the last repair).
-set setup_margin 5
+# Setup keeps 15 ps in hand, since sign-off reads the port paths about 10 ps worse, and is repaired by threshold
+# swaps, sizes and removed buffers alone: new buffers in the crowded macro channels left thousands of routing
+# violations, and the round was undone. Hold is padded only at ends under 8 ps, which sign-off reads up to 8 ps worse
+# on port paths, since the stage before kept 10 ps at every end that it could. Slew and load are repaired only where
+# a limit of the cells is broken (remap74500/C, 0.410 ns at sign-off in the second pass, a 211 um net that the router
+# took round crowded channels after the last repair).
+set setup_margin 15
+set hold_margin 8
 
+# the constraints on extracted wires, and the wires extracted again for the ports' loads
+extract_for_timing $kit_dir/rcx_patterns.rules
+read_mode_constraints
 extract_for_timing $kit_dir/rcx_patterns.rules
 report_scenes 15_eco_before
 report_check_types -max_slew -max_capacitance -violators > $build/reports/15_eco_before_electrical.rpt
@@ -30,7 +35,7 @@ set before [open $build/reports/15_eco_before_electrical.rpt]
 set repair_limits [regexp {VIOLATED} [read $before]]
 close $before
 
-with_hold_cells {repair_routed_eco $kit_dir/rcx_patterns.rules $setup_margin $repair_limits}
+with_hold_cells {repair_routed_eco $kit_dir/rcx_patterns.rules $setup_margin $repair_limits $hold_margin}
 
 extract_for_timing $kit_dir/rcx_patterns.rules
 report_scenes 15_eco

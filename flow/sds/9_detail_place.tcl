@@ -13,11 +13,12 @@ estimate_parasitics -placement
 buffer_ports -buffer_cell $port_buffer
 
 # Every port keeps its buffer through the later repairs, which otherwise
-# remove some of them as redundant.
+# remove some of them as redundant. The supply ports are passed by, since
+# every cell is on their nets.
 set port_buffers 0
 foreach bterm [[ord::get_db_block] getBTerms] {
     set net [$bterm getNet]
-    if {$net eq "NULL"} {
+    if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} {
         continue
     }
     foreach iterm [$net getITerms] {

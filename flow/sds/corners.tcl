@@ -4,11 +4,18 @@
 set timing_corners {SS FF}
 set timing_modes {func capture shift}
 
-# The constraints are read once a session, after the scenes exist, so that
-# at_mean_arrival finds the registers' clock arrival in every scene. A
+# The scenes come first and the constraints after them, once a session, so
+# that at_mean_arrival finds the registers' clock arrival in every scene. A
 # second read adds port delays beside the first ones instead of replacing
-# them.
-proc read_mode_corners {} {
+# them. On routed wires the constraints are read after extraction, so that
+# the reference register of the port budgets is the one nearest the mean on
+# the wires that sign-off reads. Read before extraction, as the first layouts
+# did, it stood 112 ps early at SS, and the inputs into the top's registers
+# were padded for hold that sign-off did not ask for. Before routing they
+# are read on unpriced wires: read after the placement or global-route
+# estimates, which put the top's mean 180 to 300 ps late, they made the
+# repairs at global route chase misses that the routed wires did not have.
+proc define_mode_corners {} {
     global timing_corners timing_modes views macro_lib
     foreach corner $timing_corners {
         if {$corner ne "SS"} {
@@ -27,9 +34,19 @@ proc read_mode_corners {} {
             define_scene ${mode}_$corner -mode $mode -liberty $libs
         }
     }
+}
+
+proc read_mode_constraints {} {
+    global timing_modes
     foreach mode $timing_modes {
         read_sdc -mode $mode constraints/sds/$mode.sdc
     }
+}
+
+# before the tree, where the budgets count from the clock's own edge
+proc read_mode_corners {} {
+    define_mode_corners
+    read_mode_constraints
 }
 
 proc report_scenes {stage} {
