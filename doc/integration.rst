@@ -48,9 +48,10 @@ just built.
      - constraints by mode (``func``, ``shift``, ``capture``, and ``bist`` for
        the top), with the settings in the Specification, Modes
    * - scan chain definitions
-     - ``sds``
+     - ``sds``, ``sds_tile``
      - for each of the 32 chains its ports, its flops in shift order with
-       each flop's polarity, and its lockup latches
+       each flop's polarity, and its lockup latches, with the top's and the
+       tile's segments from which the whole-block file is joined
    * - reports
      - ``sds``, ``sds_tile``
      - chain simulation (runs record "Closure of the top"), BIST simulation
@@ -249,7 +250,10 @@ Scan chain definitions
 
 The chain definitions of the whole block are one text file,
 ``build/sds/scan_chains.txt``, which ``make scan-chains`` joins from the
-segments that the layout of each level records. Every line is a record whose
+segments that the layout of each level records. ``make views`` puts the
+joined file and both levels' segment files in the hand-off folder
+(``sds/sds_scan_chains.txt``, ``sds/sds_scan_chains_top.txt`` and
+``sds_tile/sds_tile_scan_chains.txt``). Every line is a record whose
 first word names it, and a line that starts with ``#`` is a comment. The
 records ahead of the first chain give the shift and capture settings of
 `Test access`_, and each chain follows as one ``chain`` record and its flops

@@ -38,6 +38,9 @@ $(eval $(call top_view,sds_FF.lib,FF,$(TOP_VIEW_WORK)/sds_TT.lib))
 
 TOP_VIEW_FILES := $(foreach view,sds.lef sds_SS.lib sds_TT.lib sds_FF.lib,$(TOP_VIEW_WORK)/$(view))
 
+# chain definitions of the whole block, joined from the levels' files
+VIEWS_CHAINS := $(VIEWS_WORK)/scan_chains.txt
+
 # view table
 # one word a view: level:kind:corner:generator:make target:source:name in the folder
 TILE_VIEW_ROWS := \
@@ -46,7 +49,8 @@ TILE_VIEW_ROWS := \
     $(foreach corner,SS TT FF,sds_tile:Liberty:$(corner):flow/sds_tile/views.tcl:tile-views:$(VIEWS_TILE)/views/sds_tile_$(corner).lib:sds_tile/sds_tile_$(corner).lib) \
     sds_tile:netlist:-:flow/sds_tile/13_final.tcl:tile-views:$(VIEWS_TILE)/final.v:sds_tile/sds_tile.v \
     sds_tile:SPEF:all:flow/sds_tile/13_final.tcl:tile-views:$(VIEWS_TILE)/final.spef:sds_tile/sds_tile.spef \
-    $(foreach sdc,$(TILE_SDC),sds_tile:SDC:-:-:-:$(sdc):sds_tile/sdc/$(notdir $(sdc)))
+    $(foreach sdc,$(TILE_SDC),sds_tile:SDC:-:-:-:$(sdc):sds_tile/sdc/$(notdir $(sdc))) \
+    sds_tile:chains:-:flow/sds_tile/7_scan_stitch.tcl:tile:$(VIEWS_TILE)/scan_chains.txt:sds_tile/sds_tile_scan_chains.txt
 
 TOP_VIEW_ROWS := \
     sds:GDS:-:scripts/merge_gds.py:top-gds:$(VIEWS_TOP)/final.gds:sds/sds.gds \
@@ -54,7 +58,9 @@ TOP_VIEW_ROWS := \
     $(foreach corner,SS TT FF,sds:Liberty:$(corner):flow/sds/views.tcl:views:$(TOP_VIEW_WORK)/sds_$(corner).lib:sds/sds_$(corner).lib) \
     sds:netlist:-:flow/sds/17_final.tcl:top-route:$(VIEWS_TOP)/final.v:sds/sds.v \
     sds:SPEF:all:flow/sds/17_final.tcl:top-route:$(VIEWS_TOP)/final.spef:sds/sds.spef \
-    $(foreach sdc,$(TOP_SDC),sds:SDC:-:-:-:$(sdc):sds/sdc/$(notdir $(sdc)))
+    $(foreach sdc,$(TOP_SDC),sds:SDC:-:-:-:$(sdc):sds/sdc/$(notdir $(sdc))) \
+    sds:chains:-:flow/sds/8_scan_stitch.tcl:top:$(VIEWS_TOP)/scan_chains_top.txt:sds/sds_scan_chains_top.txt \
+    sds:chains:-:scripts/join_scan_chains.tcl:scan-chains:$(VIEWS_CHAINS):sds/sds_scan_chains.txt
 
 # each pair NEWER:OLDER must hold, or a level's GDS lags its layout
 # The other views follow their layouts by content stamps, and the top's GDS
@@ -66,6 +72,8 @@ VIEW_ORDER := $(VIEWS_TILE)/final.gds:$(VIEWS_TILE)/final.def $(VIEWS_TOP)/final
 # matches its manifest and the commit that the manifest names.
 .PHONY: views
 views: $(TOP_VIEW_FILES)
+	@$(MAKE) --no-print-directory scan-chains SCAN_CHAINS=$(VIEWS_CHAINS) \
+	    FINAL_TOP_CHAINS=$(VIEWS_TOP)/scan_chains_top.txt FINAL_TILE_CHAINS=$(VIEWS_TILE)/scan_chains.txt
 	@echo "views: hand-off folder $(VIEWS)"
 	@rm -rf $(VIEWS)/sds $(VIEWS)/sds_tile $(VIEWS)/MANIFEST.txt
 	@start=$$(date +%s); \

@@ -27,6 +27,16 @@ cycle.
 The layout tool's header comment is replaced by the generator's name in every
 LEF and Liberty copy.
 
+Scan chains
+-----------
+
+sds/sds_scan_chains.txt defines the 32 chains of the whole block, with the
+shift and capture settings, in the record format of the Integration notes
+(Scan chain definitions). It is joined from the top's segments
+(sds/sds_scan_chains_top.txt) and the tile's (sds_tile/sds_tile_scan_chains.txt),
+which the scan stitch of each level writes. make chains-final holds the joined
+file to both final netlists.
+
 SDC
 ---
 
