@@ -30,6 +30,7 @@ help:
 	@echo "make top-signoff    whole sign-off run of the routed top"
 	@echo "make views          hand-off views of both routed levels and their manifest"
 	@echo "make signoff        every level to GDS, both sign-off runs and the own checks"
+	@echo "make release        the sign-off command's release bars at both levels"
 	@echo "make flat-timing    flat timing across both levels (FINAL_* give the inputs)"
 	@echo "make bist           March C- through the TAP on the netlists, clean and with each macro stuck"
 	@echo "make scan-chains    chain definitions of the whole block"
@@ -154,9 +155,14 @@ tile-route: $(TILE_FINAL).odb
 tile-views: $(TILE_HANDOFF)
 
 # whole sign-off run of the routed tile
-.PHONY: tile-signoff
+# SIGNOFF_FLAGS=--record writes the run's figures to runs/signoff.csv
+.PHONY: tile-signoff tile-release
 tile-signoff: $(TILE_HANDOFF)
-	signoff run signoff/sds_tile.toml -j 8
+	signoff run signoff/sds_tile.toml -j 8 $(SIGNOFF_FLAGS)
+
+# the release bars, in a folder of its own
+tile-release: $(TILE_HANDOFF)
+	signoff run signoff/sds_tile.toml -j 8 --release --out $(BUILD)/signoff/release_sds_tile
 
 .PHONY: tile
 tile: $(TILE_PLACED).odb
@@ -238,6 +244,14 @@ signoff:
 	for check in flat-timing bist capture fourstate-final final-targets chains chains-final; do \
 	    $(MAKE) --no-print-directory $$check $(FINAL_CHECKS) || status=1; \
 	done; \
+	exit $$status
+
+# release bars at both levels
+.PHONY: release
+release:
+	@status=0; \
+	$(MAKE) --no-print-directory tile-release || status=1; \
+	$(MAKE) --no-print-directory top-release || status=1; \
 	exit $$status
 
 # layout picture for the README, north to the left

@@ -121,9 +121,13 @@ top-gds: $(TOP)/final.gds $(TOP)/final.v
 bump-sources: $(TOP)/5_pdn.odb
 	python3 scripts/bump_sources.py check $(TOP)/reports/bump_sources.toml signoff/sds.toml
 
-.PHONY: top-signoff
+.PHONY: top-signoff top-release
 top-signoff: $(TOP)/final.gds $(TOP)/final.v bump-sources views
-	signoff run signoff/sds.toml -j 8
+	signoff run signoff/sds.toml -j 8 $(SIGNOFF_FLAGS)
+
+# the release bars, in a folder of its own
+top-release: $(TOP)/final.gds $(TOP)/final.v bump-sources views
+	signoff run signoff/sds.toml -j 8 --release --out $(BUILD)/signoff/release_sds
 
 # static IR estimate of the floorplanned mesh
 # Every macro draws 5 mW over its Liberty power, the top's cells switch at
