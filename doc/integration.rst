@@ -181,11 +181,12 @@ The three clocks are asynchronous to each other, and the block synchronizes
 every crossing itself. The chip delivers ``core_clk`` to the north-edge pin.
 Inside the block the trunk runs south along the strip centre on M7 to the
 eight tile clock pins, and a copy of a tile's path feeds the top's registers
-and the macros. Every port register is clocked within 30 ps of the mean
-arrival at SS and FF, and the port budgets below are measured from that mean.
-The insertion delay to the mean will be measured at clock tree synthesis,
-which has not been run yet. While ``test_mode`` is 1 the ring node runs on
-``core_clk``.
+and the macros. The port budgets below are measured from the mean arrival
+at the top's registers, which sign-off puts at 0.92 ns after the
+``core_clk`` pin at SS on the routed top. Sign-off holds the top's port
+registers within 30.9 ps of that mean and the tile's within 7.9 ps of its
+own. Across both levels the port registers spread further (see `Known
+weaknesses`_). While ``test_mode`` is 1 the ring node runs on ``core_clk``.
 
 Resets
 ------
@@ -414,6 +415,70 @@ Inside the block each bank and row budget is passed to the tile with 70 ps
 added, 40 ps for the band buffer and its wire and 30 ps for the offset
 between the top's and the tile's mean clock arrivals. The tile is therefore
 timed with 470 ps outside its bank port and 420 ps outside its row pins
-(Specification, Tile port budgets). At placement, with ideal clocks, the tile
-meets its budgets with +67.6 ps of setup slack and the top has no negative
-slack. Both levels still wait for the clock tree and routing.
+(Specification, Tile port budgets). Its input hold budgets are -40 ps on
+``ub_rdata`` and 0 ps on the command inputs, taken from the margins measured
+on the routed top.
+
+Known weaknesses
+----------------
+
+The figures are from the routed layouts of commit d6e9ba5 (top) and the
+tile, which passes its whole sign-off run. The top is not signed off.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Figure
+     - Effect on integration
+   * - Setup at SS on input ports into the top's registers (``dma_data``
+       into the skid registers, ``dma_valid`` into the skid clock gates,
+       ``instr_data``)
+     - -6.9 ps (``func``), -8.3 ps (``capture``), -13.9 ps (``bist``),
+       320, 400 and 10 endpoints
+     - the DMA and instruction inputs need their data that much earlier
+       than the 550 ps and 500 ps budgets allow
+   * - Setup at SS on ``wl_data`` outputs
+     - -8.1 ps, 4 of 5,825 endpoints
+     - the weight-load bus leaves that much later than its 500 ps budget
+       allows
+   * - Hold at FF on ``dma_data`` inputs into the skid registers
+     - -1.6 ps, 9 to 12 endpoints in ``func``, ``capture`` and ``shift``
+     - the DMA inputs must hold 1.6 ps past the mean clock arrival
+   * - Port registers of both levels against their common mean (885.6 ps
+       at SS), from the project's flat timing
+     - 66.7 ps at SS and 54.5 ps at FF, against 30 ps
+     - a budget counted from the top's mean is off by up to that much at
+       the tiles' bank and row ports
+   * - Flat timing across both levels
+     - setup -119.6 ps at SS (``wl_data`` outputs), hold -28.9 ps at FF
+       (``dma_data`` into the skid registers)
+     - the figures take the mean of all 11,276 port registers of both
+       levels as the reference, 36 ps before sign-off's reference register
+       of the top, and give no credit for a shared clock path
+   * - Size
+     - 284,813 routed cells and 16 macros (313,195 instances with taps) against about
+       224,000
+     - none at the ports, more leakage than planned
+   * - Tile utilization
+     - 56.6% against 58%
+     - none
+   * - FIFO macros
+     - the kit's ``fakeram7_256x256``, typical timing only, derated 10%,
+       no layout
+     - every FIFO timing figure is an estimate, and the macros are black
+       boxes in the GDS, DRC and LVS
+   * - Hand-off Liberty
+     - exceptions with ``-to`` or ``-through`` are left out
+     - the two-cycle paths to ``scan_out`` are modelled at one cycle
+   * - Array geometry against ``wl_*``
+     - about 690 um of wire outside the block if the loader starts at
+       row 0's height
+     - open point for the chip (see `Array geometry`_)
+
+The top's setup and hold misses come from the top's register tree, which
+reaches its registers about 0.9 ns after the root at SS, and from port
+budgets that share no clock path with their reference register, so that
+the 5% derates take about 90 ps of every port path's window. The flow also
+extracts the clock trunk up to 40 ps faster than sign-off. The run record
+"Port budgets on extracted wires" gives the paths and what was tried.

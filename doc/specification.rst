@@ -962,8 +962,7 @@ Size
 ----
 
 The tables count instances by origin, taken from the routed netlists and
-DEFs by ``scripts/placed_breakdown.tcl``, at the layouts of the closure pass
-(run record "Closure of the top"). Nothing is padded and no function is cut
+DEFs by ``scripts/placed_breakdown.tcl``, at the final layouts (run record "Port budgets on extracted wires"). Nothing is padded and no function is cut
 to meet the specification's size. ``INSTR_QUEUE_DEPTH`` is 8, the least of
 its range. Each queue entry holds 46 bits and costs about 160 synthesized
 cells, so every larger depth moves the total further from 224,000.
@@ -979,8 +978,8 @@ cells, so every larger depth moves the total further from 224,000.
    * - synthesized logic, registers swapped for scan flops
      - 23,127
      - 23,127
-     - 16,735
-     - 16,750
+     - 16,736
+     - 16,751
    * - lockup latches
      - 64
      - 64
@@ -999,23 +998,23 @@ cells, so every larger depth moves the total further from 224,000.
    * - setup, slew and load repair
      - 741
      - 740
-     - 28,672
-     - 25,011
+     - 28,407
+     - 24,617
    * - clock tree
      - 0
      - 253
      - 0
-     - 381
+     - 443
    * - hold repair
      - 0
      - 2,604
      - 0
-     - 6,998
+     - 7,623
    * - cells
      - 25,252
-     - 28,109
-     - 55,923
-     - 59,655
+     - 28,108
+     - 55,658
+     - 59,949
    * - macros
      -
      -
@@ -1033,22 +1032,22 @@ skew holds 8,514 (7,936 delay stages, 512 row output registers and 66 in the
 valid and swap lines), and the conversion, input register, command queue and
 bank reader hold 1,720.
 
-The routed block holds 8 x 28,109 + 59,655 + 16 = 284,543 cells and macros,
-or 312,909 instances with the 28,366 taps. This is the planned size from the
+The routed block holds 8 x 28,108 + 59,949 + 16 = 284,829 cells and macros,
+or 313,195 instances with the 28,366 taps. This is the planned size from the
 closure pass on, in place of the first plan's 240,000 placed. It is 27% over
 the specification's estimate of about 224,000 (40% with taps). The excess is
 in three places:
 
 - The top's wires. The strip is 1.5 mm long, and the bank, row, FIFO and
   ``wl_*`` buses cross it, so the top holds 10,482 port buffers (every bank
-  and row bit has a buffer in the band level with its tile pin) and 25,011
+  and row bit has a buffer in the band level with its tile pin) and 24,617
   repeaters and sized buffers, against the plan's 10,600 port buffers and
   repeaters together.
-- Hold repair, 20,832 delay cells in the tiles and 6,998 in the top. Sign-off
+- Hold repair, 20,832 delay cells in the tiles and 7,623 in the top. Sign-off
   credits no common clock path at a tile's edge or at a port budget's
   reference register, and the tree reaches the registers 0.54 ns after the
   root at FF, so every path from an input port or across a tile edge loses
-  about 10% of that, 54 ps, plus the 8 ps uncertainty. In the top, 2,267 of
+  about 10% of that, 54 ps, plus the 8 ps uncertainty. In the closure pass's top, 2,267 of
   the delay cells pad the DMA inputs into the skid registers and 2,200 the
   tiles' row outputs on their way to the row ports. In each tile most of the
   2,604 pad the bank inputs and the short shift paths between skew flops. The
