@@ -182,10 +182,9 @@ every crossing itself. The chip delivers ``core_clk`` to the north-edge pin.
 Inside the block the trunk runs south along the strip centre on M7 to the
 eight tile clock pins, and a copy of a tile's path feeds the top's registers
 and the macros. The port budgets below are measured from the mean arrival
-at the top's registers, which sign-off puts at 0.92 ns after the
-``core_clk`` pin at SS on the routed top. Sign-off holds the top's port
-registers within 30.9 ps of that mean and the tile's within 7.9 ps of its
-own. Across both levels the port registers spread further (see `Known
+at the top's registers, which sign-off puts at 0.93 ns after the
+``core_clk`` pin on the routed top. Sign-off holds the top's port registers
+within 46.7 ps of that mean and the tile's within 7.9 ps of its own. Across both levels the port registers spread further (see `Known
 weaknesses`_). While ``test_mode`` is 1 the ring node runs on ``core_clk``.
 
 Resets
@@ -348,10 +347,10 @@ the chip's. Each active macro is counted at 5 mW.
 
 Measured on the routed layouts at 1.25 times the workload's power (the
 sign-off power tables of the workload test), with every macro at 5 mW, the
-top drops 0.969% on VDD and 0.993% on VSS and a tile 0.151% and 0.150%, so
-the two levels add to 1.120% and 1.143% against 3%. The sign-off drop checks
-at the workload's own power read 0.086% in the tile and about 0.5% in the
-top. Each bump lands on five 2 um M9 fingers at a 3 um pitch, which cover
+top drops 0.808% on VDD and 1.004% on VSS and a tile 0.151% and 0.150%, so
+the two levels add to 0.959% and 1.154% against 3% (``make top-ir-final`` at
+commit 0c31cb9). The sign-off drop checks at the workload's own power read
+0.086% in the tile and 0.582% in the top. Each bump lands on five 2 um M9 fingers at a 3 um pitch, which cover
 14 um of its 16 um pad.
 
 Port timing budgets

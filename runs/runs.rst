@@ -301,6 +301,69 @@ with the routed, extracted layout (hold at FF). Synthesis rows give no timing, b
      - 0
      - 
      - Closure of the top
-
+   * - port reference, run A
+     -
+     - routed; constraints read after extraction, ``--only slack,electrical``
+     - -17.7
+     - -306
+     - -1.9
+     - 0
+     - 0
+     -
+     - Port budgets on extracted wires
+   * - port reference, run C
+     -
+     - stopped after routing; low-threshold port buffers, all buffers on
+       port nets kept, flow figures
+     - -489.7
+     - -327,674
+     - +10.1
+     - 0
+     -
+     -
+     - Port budgets on extracted wires
+   * - port reference, run D
+     -
+     - routed; guard that froze 23,786 buffers, flow figures
+     - -243.3
+     - -73,530
+     - +10.1
+     - 0
+     -
+     -
+     - Port budgets on extracted wires
+   * - port reference, run E
+     -
+     - routed; guards skip supply nets, margins 15 and 10 ps,
+       ``--only slack,electrical``
+     - -13.9
+     - -96
+     - -1.7
+     - 0
+     - 0
+     -
+     - Port budgets on extracted wires
+   * - port reference, run F, tile sign-off
+     - 0c31cb9
+     - ``make signoff`` from a clean checkout, whole run, SIGNOFF PASS,
+       recorded
+     - +28.3
+     - 0
+     - +9.4
+     - 0
+     - 0
+     - 4,913.8
+     - Port budgets on extracted wires
+   * - port reference, run F, top sign-off (final)
+     - 0c31cb9
+     - ``make signoff`` from a clean checkout, whole run, SIGNOFF OPEN
+       (slack, every miss in signoff/pending), recorded
+     - -13.9
+     - -96
+     - -1.6
+     - 0
+     - 0
+     -
+     - Port budgets on extracted wires
 The tile's area is its placed cell area in a core of 8,748 um2. The top's is
 the placed area of its cells, macros and tiles, 70% of its core.

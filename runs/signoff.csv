@@ -19,20 +19,20 @@ sds,bench_workload_end_ns,6786.5
 sds,bench_workload_loads_at_guard,3
 sds,bench_workload_start_ns,2945.5
 sds,bench_workload_window_cycles,3841
-sds,cell_area_um2,7851.11
+sds,cell_area_um2,7556.38
 sds,core_area_um2,178897
 sds,die_area_um2,182430
 sds,excepted_endpoints,2510
 sds,exceptions,78
-sds,hold_slack_ns,0.001035
+sds,hold_slack_ns,-0.001618
 sds,max_delays_ns,36
 sds,multicycles,3
 sds,period_ns,1
-sds,power_mw,83.1934
-sds,setup_slack_ns,-0.03055
+sds,power_mw,226.386
+sds,setup_slack_ns,-0.013861
 sds,synth_cells,16734
 sds,timed_endpoints,102751
-sds,wire_length_um,1.72983e+06
+sds,wire_length_um,1.72415e+06
 sds_tile,bench_bist_reset_after_start_refused,1
 sds_tile,bench_bist_start_while_busy_refused,0
 sds_tile,bench_bist_stuck_macro,9

@@ -121,6 +121,48 @@ flow to time with sign-off's extraction of the clock trunk, or a register
 tree in the top with a smaller insertion delay (about 0.9 ns at SS over 12
 buffer levels).
 
+make signoff
+------------
+
+``make signoff SIGNOFF_FLAGS=--record`` ran end to end from a clean
+checkout of commit 0c31cb9 in 8,302 s (2 h 18 min). ``make top-gds views``
+was started beside it once the tile's views stood, so that the top was
+built while the tile's run went on. The layouts are the same as those
+above, DEF for DEF.
+
+.. code-block:: text
+
+   SIGNOFF PASS sds_tile: 26 passed; not applicable: lock, frozen, macros, antenna, rebuilt, levels, faults, record
+   SIGNOFF OPEN sds (not signed off): 28 passed; open: slack; not applicable: lock, frozen, antenna, faults, record
+
+The lock check had nothing to compare in the clean checkout, which has no
+copy of the locked limits beside it, and passes in the working tree. The
+top's port registers lie within 46.7 ps of their mean, clock slew is
+24.9 ps at TT and the IR drop check reads 0.582%.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Own check
+     - Result
+   * - ``make flat-timing``
+     - fail: setup -119.6 ps at SS (``wl_data``), hold -28.9 ps at FF
+       (``dma_data`` into the skid registers), port registers 66.7 ps (SS)
+       and 54.5 ps (FF) from their mean against 30 ps
+   * - ``make bist``
+     - pass: 17 runs, no fault and each of the 16 macros stuck in turn
+   * - ``make capture``, ``make fourstate-final``
+     - pass
+   * - ``make final-targets``
+     - fail: tile utilization 56.6% against 58%, 284,829 instances against
+       about 224,000; SLVT 4.5%, channels 9.96 um, rows in order and IR
+       pass
+   * - ``make chains``, ``make chains-final``
+     - pass: 32 chains of 2,715 to 2,724 flops and 544 lockup latches
+       traced and shifted
+   * - ``make top-ir-final`` (run after, on the same build)
+     - pass: VDD 0.959%, VSS 1.154% against 3%
+
 Not done
 --------
 

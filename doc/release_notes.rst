@@ -1,0 +1,66 @@
+Release notes
+=============
+
+Release 1.0
+-----------
+
+Release 1.0 is the first hand-off of Corrientes-SDS to chip integration,
+at commit 0c31cb9. It holds the RTL frozen at
+commit 322575b, the flow that builds both levels from RTL to GDS, the
+hand-off views from ``make views`` and the records of the runs that made
+its figures.
+
+The design is not signed off. ``make signoff`` ran end to end on the
+release commit from a clean checkout. The tile passes the sign-off command's
+whole run and its release bars. The top's whole run ends in SIGNOFF OPEN,
+with misses on port paths alone, by 13.9 ps of setup at SS and 1.6 ps of
+hold at FF, so its release bars fail on these open items. The Integration
+notes (Known weaknesses) list every open item with its figure and what it
+means at the ports.
+
+Contents
+~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Deliverable
+     - Where
+   * - RTL and testbench
+     - ``rtl/``, ``tb/``
+   * - constraints by mode
+     - ``constraints/``
+   * - flow scripts, one per stage
+     - ``flow/``, with the tool-specific parts in ``tools/``
+   * - hand-off views: GDS, LEF, Liberty at SS, TT and FF, netlists, SPEF,
+       SDC and chain definitions, with a manifest
+     - ``make views``, into ``build/views``
+   * - chain, BIST, capture and four-state simulations of the final
+       netlists
+     - ``make chains-final``, ``make bist``, ``make capture``,
+       ``make fourstate-final``
+   * - static IR drop per rail
+     - ``make top-ir-final``
+   * - sign-off configuration, limits and open items
+     - ``signoff/``
+
+Changes since the closure pass
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+- The top's routed stages read the constraints after extraction, so that
+  the port budgets count from the register that sign-off also takes as the
+  reference. Setup at SS went from -30.6 ps to -13.9 ps.
+- The placement stage no longer freezes every ``BUFx2`` cell of the top
+  against repair, only the port buffers.
+- The ECO stage keeps a hold margin and may remove buffers on late paths.
+- ``make views`` also delivers the chain definitions of the whole block and
+  of each level.
+- ``make release`` runs the sign-off command's release bars at both levels.
+
+Known limits
+~~~~~~~~~~~~
+
+The FIFO macros are the kit's ``fakeram7_256x256`` with typical timing only
+and no layout, so every FIFO timing figure is an estimate and the macros are
+black boxes in the GDS. The position of the array's loader against
+``wl_*`` is an open point for the chip.
