@@ -14,7 +14,8 @@ The design is not signed off. ``make signoff`` ran end to end on the
 release commit from a clean checkout. The tile passes the sign-off command's
 whole run and its release bars. The top's whole run ends in SIGNOFF OPEN,
 with misses on port paths alone, by 13.9 ps of setup at SS and 1.6 ps of
-hold at FF, so its release bars fail on these open items. The Integration
+hold at FF, so its release bars fail on these open items (SIGNOFF FAIL on slack
+alone, with the record check passing). The Integration
 notes (Known weaknesses) list every open item with its figure and what it
 means at the ports.
 

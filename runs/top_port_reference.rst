@@ -163,6 +163,14 @@ top's port registers lie within 46.7 ps of their mean, clock slew is
    * - ``make top-ir-final`` (run after, on the same build)
      - pass: VDD 0.959%, VSS 1.154% against 3%
 
+The release bars (``make tile-release`` in the working tree on the same
+tile, ``make top-release`` in the clean checkout after the recorded run):
+
+.. code-block:: text
+
+   SIGNOFF PASS sds_tile: 28 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults
+   SIGNOFF FAIL sds (not signed off): 29 passed; failed: slack; not applicable: lock, frozen, antenna, faults
+
 Not done
 --------
 
