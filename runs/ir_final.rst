@@ -225,3 +225,19 @@ Not covered
   commands then gave drops near zero (0.4 uV), so the script refuses one.
 - The bumps are ideal sources, with no package or bump resistance.
 - Dynamic drop, current density, and the slow and fast corners.
+
+Final layouts
+-------------
+
+The figures above are from the layouts of commit e64b9b2. On the layouts
+that ``make signoff`` built at commit 0c31cb9, ``make top-ir-final`` reads
+the report below, and the top's drop maps in ``doc/images`` are drawn from
+it (``make top-ir-pictures``). The tile is unchanged. The top's worst VSS
+point moved to the clock trunk, with 0.2 mV more than before, and VDD
+dropped 1.1 mV less.
+
+.. code-block:: text
+
+   rail     top mW    top %   tile %    sum %  limit %  worst at the top
+   VDD       305.6    0.808    0.151    0.959     3.00  5.658 mV at clock_macro_12, pass
+   VSS       305.6    1.004    0.150    1.154     3.00  7.027 mV at clock_trunk_5, pass
