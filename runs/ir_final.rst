@@ -233,7 +233,7 @@ The figures above are from the layouts of commit e64b9b2. On the layouts
 that ``make signoff`` built at commit 0c31cb9, ``make top-ir-final`` reads
 the report below, and the top's drop maps in ``doc/images`` are drawn from
 it (``make top-ir-pictures``). The tile is unchanged. The top's worst VSS
-point moved to the clock trunk, with 0.2 mV more than before, and VDD
+point moved to the clock trunk, with 0.08 mV more than before, and VDD
 dropped 1.1 mV less.
 
 .. code-block:: text
