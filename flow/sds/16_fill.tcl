@@ -16,3 +16,5 @@ global_connect
 check_placement -verbose
 
 save_stage 16_fill
+# the DEF for sign-off's timing view, which the next stage reads
+save_def 16_fill

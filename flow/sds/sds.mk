@@ -8,6 +8,10 @@ TOP_NETLIST := $(TOP)/synth/sds.v
 TOP_VIEWS := $(TILE_VIEWS)
 TOP_PLACED := $(TOP)/9_detail_place
 FAKERAM_LIB := $(FLOW_HOME)/platforms/asap7/lib/NLDM/fakeram7_256x256.lib
+# sign-off's timing view of the filled layout, for the ECO after it
+TOP_ECO_VIEW := $(BUILD)/signoff/sds_eco_view
+TOP_ECO_VIEW_FILES := $(foreach corner,SS FF,$(TOP_ECO_VIEW)/parasitics/$(corner).spef) \
+    $(foreach mode,$(TOP_MODES),$(foreach corner,SS FF,$(TOP_ECO_VIEW)/timing/$(mode)/$(corner)/effective.sdc))
 
 # tile views
 # The top is built on the routed tile's hand-off views.
@@ -60,13 +64,13 @@ TOP_BACK_FLOW := $(TOP_FLOW) flow/sds/corners.tcl tools/layout_hooks.tcl
 TOP_FINAL := $(TOP)/17_final
 
 define top_back_stage
-$(TOP)/$(1).stamp: $(2) $$(TOP_TILE_VIEWS) FORCE
-	@STAMP_TEXT='$$(PNR_SETTINGS)' $$(STAMP) $$@ $(2) flow/sds/$(1).tcl $$(TOP_BACK_FLOW) $$(TOP_TILE_VIEWS)
+$(TOP)/$(1).stamp: $(2) $(3) $$(TOP_TILE_VIEWS) FORCE
+	@STAMP_TEXT='$$(PNR_SETTINGS)' $$(STAMP) $$@ $(2) $(3) flow/sds/$(1).tcl $$(TOP_BACK_FLOW) $$(TOP_TILE_VIEWS)
 
 $(TOP)/$(1).odb: $(TOP)/$(1).stamp
 	@echo "layout: sds $(1)"
 	@mkdir -p $(TOP)/logs && date +%s > $(TOP)/logs/$(1).start
-	@$$(call place_route,flow/sds/$(1).tcl,$(TOP),$(TOP)/logs/$(1).log,FLOW_NETLIST=$(TOP_NETLIST) FLOW_VIEWS=$(TOP_VIEWS))
+	@$$(call place_route,flow/sds/$(1).tcl,$(TOP),$(TOP)/logs/$(1).log,FLOW_NETLIST=$(TOP_NETLIST) FLOW_VIEWS=$(TOP_VIEWS) FLOW_SIGNOFF_VIEW=$(TOP_ECO_VIEW))
 	@echo "$(1) $$$$(( $$$$(date +%s) - $$$$(cat $(TOP)/logs/$(1).start) )) s" >> $(TOP)/logs/run_times.txt
 endef
 
@@ -77,7 +81,28 @@ $(eval $(call top_back_stage,13_global_route,$(TOP)/12_repair.odb))
 $(eval $(call top_back_stage,14_detail_route,$(TOP)/13_global_route.odb))
 $(eval $(call top_back_stage,15_eco,$(TOP)/14_detail_route.odb))
 $(eval $(call top_back_stage,16_fill,$(TOP)/15_eco.odb))
-$(eval $(call top_back_stage,17_final,$(TOP)/16_fill.odb))
+
+# sign-off's timing view of the filled layout: its parasitics, and its constraints as it writes them, with the
+# reference registers that it chose in each mode at each corner. The slack check fails on this layout where the
+# ECO after it has work to do, so an exit of 1 passes here; the files that the ECO reads must be there.
+
+$(TOP)/16_fill.def $(TOP)/16_fill.v: $(TOP)/16_fill.odb
+	@true
+
+$(TOP)/eco_view.stamp: $(TOP)/16_fill.def $(TOP_TILE_VIEWS) FORCE
+	@$(STAMP) $@ $(TOP)/16_fill.def $(TOP)/16_fill.v $(TOP_SDC) signoff/sds.toml signoff/sds.limits.toml $(TOP_TILE_VIEWS)
+
+$(TOP_ECO_VIEW_FILES) &: $(TOP)/eco_view.stamp
+	@echo "sign-off timing view: sds 16_fill"
+	@signoff run signoff/sds.toml --only slack -j 6 -D layout=16_fill --out $(TOP_ECO_VIEW) > $(TOP)/logs/eco_view.log 2>&1; \
+	    status=$$?; if [ $$status -gt 1 ]; then tail -20 $(TOP)/logs/eco_view.log; exit 1; fi
+	@tail -3 $(TOP)/logs/eco_view.log
+	@for file in $(TOP_ECO_VIEW_FILES); do \
+	    [ -s $$file ] || { echo "sign-off's timing view has no $$file"; exit 1; }; \
+	done
+
+$(eval $(call top_back_stage,16_signoff_eco,$(TOP)/16_fill.odb,$(TOP_ECO_VIEW_FILES) flow/sds/signoff_view.tcl flow/sds/threshold_eco.tcl))
+$(eval $(call top_back_stage,17_final,$(TOP)/16_signoff_eco.odb))
 
 # written by the final stage; the empty recipe makes make read their dates again after it
 $(TOP)/final.def $(TOP)/final.v $(TOP)/final.spef: $(TOP_FINAL).odb

@@ -1,0 +1,122 @@
+source flow/common/stage.tcl
+source flow/sds/settings.tcl
+source flow/sds/corners.tcl
+source flow/sds/signoff_view.tcl
+source flow/sds/threshold_eco.tcl
+source tools/layout_hooks.tcl
+
+# ECO on the filled layout, timed as sign-off times it
+# The stages before time the routed top by the router's own extraction and reading of the port budgets, which put the
+# last misses of the second pass 10 to 30 ps away from where sign-off put them (-6.9 ps setup at SS against the
+# router's -10.2 ps; wl_data[563] -8.1 ps against +0.6 ps; hold -1.6 ps at FF against +8.3 ps). This stage reads
+# sign-off's parasitics and reference registers of the same layout (a sign-off run of the slack check on the fill
+# stage's DEF, made by the make rule before it), in every mode and both corners, bist too. On the layouts of 0c31cb9
+# that reading equalled sign-off's to 0.1 ps in every scene (run record "Sign-off view ECO").
+#
+# Setup ends under 3 ps are mended by faster threshold twins on their data paths, port buffers included, which keep
+# their place and wires; hold ends under 1.5 ps first by slower twins, then by a delay cell before the register's
+# data pin, placed beside it with every other cell locked and routed with the router's incremental steps. The margins
+# stand for the delay cells' new wires, which the timing here reads without parasitics.
+set view $::env(FLOW_SIGNOFF_VIEW)
+set setup_target 3.0
+set hold_target 1.5
+set hold_cells {HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R}
+set swap_rounds 4
+set hold_cell_rounds 2
+
+open_top 16_fill
+set ::clock_tree_built 1
+source $kit_rc
+set_dont_use $kit_dont_use
+unset_dont_use [get_lib_cells {*/HB*xp67_ASAP7_75t_*}]
+set_routing_layers -signal $min_routing_layer-$max_routing_layer
+
+set timing_modes {func capture shift bist}
+set signoff_eco_scenes {}
+foreach mode $timing_modes {
+    foreach corner $timing_corners {
+        lappend signoff_eco_scenes ${mode}_$corner
+    }
+}
+read_signoff_view $view $timing_modes $timing_corners
+report_scenes 16_signoff_eco_before
+
+# Port buffers are kept against removal from the placement on; a threshold twin keeps the buffer, so they are freed
+# for the swaps alone.
+set block [ord::get_db_block]
+set port_buffers {}
+foreach bterm [$block getBTerms] {
+    set net [$bterm getNet]
+    if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} {
+        continue
+    }
+    foreach iterm [$net getITerms] {
+        set inst [$iterm getInst]
+        if {[$inst isDoNotTouch] && [string match BUF* [[$inst getMaster] getName]]} {
+            $inst setDoNotTouch 0
+            lappend port_buffers $inst
+        }
+    }
+}
+puts "port buffers freed for threshold swaps: [llength $port_buffers]"
+
+set threshold_log {}
+set setup_swaps [threshold_repair max $setup_target $hold_target $swap_rounds]
+set hold_swaps [threshold_repair min $hold_target $setup_target $swap_rounds]
+foreach inst $port_buffers {
+    $inst setDoNotTouch 1
+}
+puts "threshold swaps: $setup_swaps for setup, $hold_swaps for hold"
+report_scenes 16_signoff_eco_swaps
+
+# delay cells at the hold ends left, legalized with every other cell locked
+remove_fillers
+global_route -start_incremental
+set added [hold_cells_at_ends $hold_target $setup_target $hold_cells $hold_cell_rounds]
+puts "delay cells at hold ends: [llength $added]"
+set locked {}
+foreach inst [$block getInsts] {
+    if {[$inst getPlacementStatus] eq "PLACED" && [$inst getName] ni $added} {
+        $inst setPlacementStatus LOCKED
+        lappend locked $inst
+    }
+}
+detailed_placement
+foreach inst $locked {
+    $inst setPlacementStatus PLACED
+}
+foreach name $added {
+    foreach iterm [[$block findInst $name] getITerms] {
+        set net [$iterm getNet]
+        if {$net ne "NULL" && [$net getSigType] eq "SIGNAL" && [$net getWire] ne "NULL"} {
+            odb::dbWire_destroy [$net getWire]
+        }
+    }
+}
+global_route -end_incremental
+detailed_route \
+    -output_drc $build/reports/16_signoff_eco_drc.rpt \
+    -bottom_routing_layer $min_routing_layer \
+    -top_routing_layer $max_routing_layer \
+    -verbose 1
+report_scenes 16_signoff_eco
+
+# fill as in the fill stage
+set fill_cells {}
+foreach flavour $kit_flavours {
+    foreach cell {DECAPx10 DECAPx6 DECAPx4 DECAPx2 DECAPx1 FILLER FILLERxp5} {
+        lappend fill_cells ${cell}_ASAP7_75t_$flavour
+    }
+}
+filler_placement $fill_cells
+global_connect
+check_placement -verbose
+
+set changes [open $build/reports/16_signoff_eco_changes.rpt w]
+puts $changes "# threshold swaps and delay cells of the sign-off view ECO (setup target $setup_target ps, hold target $hold_target ps)"
+puts $changes "# $setup_swaps swaps for setup, $hold_swaps swaps for hold, [llength $added] delay cells"
+foreach line $threshold_log {
+    puts $changes $line
+}
+close $changes
+save_stage 16_signoff_eco

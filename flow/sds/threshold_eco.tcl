@@ -1,0 +1,213 @@
+# Threshold swaps and hold cells on a routed database
+#
+# A cell of one threshold flavour and its twin of another have the same outline, pins and metal, so a swap needs no
+# placement and no routing, and the parasitics that were read stay true. Setup ends are mended by faster twins on
+# their data paths, hold ends by slower ones, each swap kept only if its end gains and the other side's slack through
+# the cell stays over its target or where it stood. Hold ends whose data cells have no slower twin left get a delay
+# cell ahead of the register's data pin, kept only if the end's setup slack stays over its target; these new cells
+# are placed and routed by the stage. Slacks are taken over all scenes; times are in ps.
+
+set threshold_faster {R L L SL}
+set threshold_slower {SL L L R}
+
+# the twin of a master in the next flavour of order, or an empty string
+proc threshold_twin {master order} {
+    if {![regexp {^(.*_ASAP7_75t_)(R|L|SL)$} $master -> base flavour]} {
+        return ""
+    }
+    if {![dict exists $order $flavour]} {
+        return ""
+    }
+    set twin $base[dict get $order $flavour]
+    if {![llength [get_lib_cells -quiet */$twin]] || [threshold_barred $twin]} {
+        return ""
+    }
+    return $twin
+}
+
+# The kit's barred cells stay barred, but for the delay cells, whose twins take the place of cells that are there.
+proc threshold_barred {master} {
+    global kit_dont_use
+    if {[string match HB*xp67_ASAP7_75t_* $master]} {
+        return 0
+    }
+    foreach pattern $kit_dont_use {
+        if {[string match $pattern $master]} {
+            return 1
+        }
+    }
+    return 0
+}
+
+# registers, latches and clock gates keep their flavour: the flops' flavour is fixed by scan, and the others'
+# timing checks move with it
+proc threshold_swappable {master} {
+    return [expr {![regexp {^(SDF|DFF|DHL|DLL|ICG|TAP|FILL|DECAP)} $master]}]
+}
+
+# an end is a register's pin or an output port
+proc worst_pin_slack {pin side} {
+    set object [get_pins -quiet $pin]
+    if {![llength $object]} {
+        set object [get_ports $pin]
+    }
+    return [get_property $object slack_$side]
+}
+
+proc worst_scene_slack {side} {
+    global signoff_eco_scenes
+    set worst 1e30
+    foreach scene $signoff_eco_scenes {
+        set worst [expr {min($worst, [worst_slack -scene $scene -$side])}]
+    }
+    return $worst
+}
+
+proc instance_outputs {inst} {
+    return [get_pins -quiet -of_objects [get_cells $inst] -filter "direction == output"]
+}
+
+# the worst slack on the other side through an instance's outputs
+proc instance_slack {inst side} {
+    set worst 1e30
+    foreach pin [instance_outputs $inst] {
+        set slack [get_property $pin slack_$side]
+        if {$slack ne "" && $slack < $worst} {
+            set worst $slack
+        }
+    }
+    return $worst
+}
+
+proc swap_master {inst master} {
+    replace_cell [get_cells $inst] [lindex [get_lib_cells */$master] 0]
+}
+
+# data instances of a path end, from its points
+proc path_instances {end} {
+    set found {}
+    foreach point [$end points] {
+        set pin [$point pin]
+        set inst [get_property $pin instance]
+        if {$inst eq ""} {
+            continue
+        }
+        set name [get_full_name $inst]
+        if {$name eq "" || [[ord::get_db_block] findInst $name] eq "NULL" || [[[ord::get_db_block] findInst $name] isDoNotTouch]} {
+            continue
+        }
+        if {$name ni $found} {
+            lappend found $name
+        }
+    }
+    return $found
+}
+
+# swaps along the data paths of the ends under target on side (max: setup, faster twins; min: hold, slower twins)
+# the other side's target is kept at every swapped cell
+proc threshold_repair {side target other_target rounds} {
+    global threshold_faster threshold_slower threshold_log
+    set other [expr {$side eq "max" ? "min" : "max"}]
+    set order [expr {$side eq "max" ? $threshold_faster : $threshold_slower}]
+    set swaps 0
+    for {set round 1} {$round <= $rounds} {incr round} {
+        set ends [find_timing_paths -path_delay $side -group_path_count 100000 -endpoint_path_count 1 \
+            -slack_max $target]
+        set names {}
+        foreach end $ends {
+            lappend names [list [$end slack] [get_full_name [$end pin]] [path_instances $end]]
+        }
+        puts "threshold $side round $round: [llength $names] ends under $target ps"
+        if {![llength $names]} {
+            break
+        }
+        set gained 0
+        foreach item [lsort -real -index 0 $names] {
+            lassign $item - endpoint instances
+            foreach inst $instances {
+                if {[worst_pin_slack $endpoint $side] >= $target} {
+                    break
+                }
+                set master [get_property [get_cells $inst] ref_name]
+                if {![threshold_swappable $master]} {
+                    continue
+                }
+                set twin [threshold_twin $master $order]
+                if {$twin eq ""} {
+                    continue
+                }
+                set before [worst_pin_slack $endpoint $side]
+                set other_before [instance_slack $inst $other]
+                swap_master $inst $twin
+                set after [worst_pin_slack $endpoint $side]
+                set other_after [instance_slack $inst $other]
+                if {$after > $before + 0.05 && $other_after >= min($other_target, $other_before)} {
+                    incr swaps
+                    incr gained
+                    lappend threshold_log [format "%s %s %s -> %s end %s %.1f -> %.1f ps" $side $inst $master $twin $endpoint $before $after]
+                } else {
+                    swap_master $inst $master
+                }
+            }
+        }
+        if {!$gained} {
+            break
+        }
+    }
+    return $swaps
+}
+
+# a delay cell before the data pin of each register whose hold slack is under target, as long as setup allows;
+# returns the new instances
+proc hold_cells_at_ends {target setup_target cells rounds} {
+    global threshold_log
+    set added {}
+    for {set round 1} {$round <= $rounds} {incr round} {
+        set ends [find_timing_paths -path_delay min -group_path_count 100000 -endpoint_path_count 1 -slack_max $target]
+        set pins {}
+        foreach end $ends {
+            set name [get_full_name [$end pin]]
+            if {$name ni $pins && [llength [get_pins -quiet $name]]} {
+                lappend pins $name
+            }
+        }
+        puts "hold cells round $round: [llength $pins] register ends under $target ps"
+        if {![llength $pins]} {
+            break
+        }
+        set gained 0
+        foreach pin $pins {
+            set before [worst_pin_slack $pin min]
+            if {$before >= $target} {
+                continue
+            }
+            set setup_before [worst_pin_slack $pin max]
+            set inst [[ord::get_db_block] findInst [get_full_name [get_property [get_pins $pin] instance]]]
+            lassign [$inst getLocation] x y
+            set units [[ord::get_db_block] getDbUnitsPerMicron]
+            foreach cell $cells {
+                set buffer [insert_buffer -buffer_cell $cell -load_pins [get_pins $pin] -buffer_name hold_eco \
+                    -net_name hold_eco_net -location [list [expr {double($x) / $units}] [expr {double($y) / $units}]]]
+                set after [worst_pin_slack $pin min]
+                set setup_after [worst_pin_slack $pin max]
+                if {$after > $before && $setup_after >= min($setup_target, $setup_before)} {
+                    lappend added [get_full_name $buffer]
+                    lappend threshold_log [format "hold %s %s end %s %.1f -> %.1f ps (setup %.1f -> %.1f ps)" \
+                        [get_full_name $buffer] $cell $pin $before $after $setup_before $setup_after]
+                    incr gained
+                    break
+                }
+                # an empty or unknown name would have every buffer of the design removed
+                set name [get_full_name $buffer]
+                if {$name eq "" || [llength [get_cells -quiet $name]] != 1} {
+                    error "hold cell before $pin has no name of its own: '$name'"
+                }
+                remove_buffers [get_cells $name]
+            }
+        }
+        if {!$gained} {
+            break
+        }
+    }
+    return $added
+}
