@@ -6,17 +6,10 @@ source flow/sds/threshold_eco.tcl
 source tools/layout_hooks.tcl
 
 # ECO on the filled layout, timed as sign-off times it
-# The stages before time the routed top by the router's own extraction and reading of the port budgets, which put the
-# last misses of the second pass 10 to 30 ps away from where sign-off put them (-6.9 ps setup at SS against the
-# router's -10.2 ps; wl_data[563] -8.1 ps against +0.6 ps; hold -1.6 ps at FF against +8.3 ps). This stage reads
-# sign-off's parasitics and reference registers of the same layout (a sign-off run of the slack check on the fill
-# stage's DEF, made by the make rule before it), in every mode and both corners, bist too. On the layouts of 0c31cb9
-# that reading equalled sign-off's to 0.1 ps in every scene (run record "Sign-off view ECO").
-#
-# Setup ends under 3 ps are mended by faster threshold twins on their data paths, port buffers included, which keep
-# their place and wires; hold ends under 1.5 ps first by slower twins, then by a delay cell before the register's
-# data pin, placed beside it with every other cell locked and routed with the router's incremental steps. The margins
-# stand for the delay cells' new wires, which the timing here reads without parasitics.
+# The router's own timing put the second pass's last misses 10 to 30 ps away from sign-off's, so this stage reads
+# sign-off's parasitics and reference registers of the same layout (see signoff_view.tcl). Setup ends get faster
+# threshold twins, hold ends slower twins and then delay cells before the data pin. The margins cover the delay cells'
+# new wires, which are timed here without parasitics.
 set view $::env(FLOW_SIGNOFF_VIEW)
 set setup_target 3.0
 set hold_target 1.5

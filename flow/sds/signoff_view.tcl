@@ -1,20 +1,11 @@
-# The top's timing as sign-off reads it, for the last ECO on the routed database
-#
-# The router's own timing of the routed top differs from sign-off's in three ways, each seen on the layouts of
-# 0c31cb9 (run record "Sign-off view ECO"):
-# - Extraction: its clock trunk wires read up to 40 ps faster than sign-off's. Reading sign-off's SPEF of the
-#   same wires removes that (clock_trunk_1 135.2 ps against 135.1 ps).
-# - The port budgets' reference register: sign-off times each mode at each corner in a run of its own, so the
-#   register nearest the mean arrival is chosen per mode and corner; the flow's sessions hold all scenes at once,
-#   and take the fifo macros' clock pins for registers. Here the reference of each clock is the one that
-#   sign-off chose on the same wires, read from its constraints as written.
-# - A port delay counted from a reference pin: sign-off counts it from that pin's late arrival for a -max delay
-#   and its early arrival for a -min delay, at inputs and outputs alike, with no credit for the clock path that the pin shares with the
-#   register at the other end. The router counts from the early arrival and then credits the shared path (79 ps
-#   on wl_data[563]). Here each such delay becomes a plain delay from the clock's edge, the arrival added, so
-#   that neither timer gives a credit.
-#
-# Each mode at each corner is a mode of its own, with one scene of the same name.
+# timing of the top as sign-off reads it
+# The router's own reading of the routed top differs from sign-off's in three ways: its extraction reads the clock
+# trunk up to 40 ps faster, its sessions hold every scene at once and so choose other reference registers for the
+# port budgets, and it counts a delay from a reference pin from the pin's early arrival with credit for the clock
+# path that the pin shares with the register at the other end. Sign-off takes the late arrival for -max delays, the
+# early one for -min delays, and gives no credit. Here the SPEF and the reference registers come from a sign-off run
+# of the same layout, each mode at each corner is a mode of its own, and each delay with a reference pin is set as a
+# delay from the clock's edge with the pin's arrival added.
 
 # {clock pin} of the reference pins in a constraints file that sign-off wrote
 proc signoff_reference_pins {file} {

@@ -1,11 +1,6 @@
-# Threshold swaps and hold cells on a routed database
-#
-# A cell of one threshold flavour and its twin of another have the same outline, pins and metal, so a swap needs no
-# placement and no routing, and the parasitics that were read stay true. Setup ends are mended by faster twins on
-# their data paths, hold ends by slower ones, each swap kept only if its end gains and the other side's slack through
-# the cell stays over its target or where it stood. Hold ends whose data cells have no slower twin left get a delay
-# cell ahead of the register's data pin, kept only if the end's setup slack stays over its target; these new cells
-# are placed and routed by the stage. Slacks are taken over all scenes; times are in ps.
+# threshold swaps and delay cells on a routed database
+# A threshold twin has the same outline, pins and metal, so a swap moves nothing and the parasitics read stay true.
+# Slacks are the worst over all scenes, in ps.
 
 set threshold_faster {R L L SL}
 set threshold_slower {SL L L R}
