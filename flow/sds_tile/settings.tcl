@@ -8,13 +8,14 @@ set sdc_flow constraints/sds_tile/capture.sdc
 # a ring of four rows' height around the core stays free of cells, for
 # access to the edge pins
 set core_sites 2000
-set core_rows 300
+set core_rows 294
 set core_margin 1.08
 
 # utilization after routing, and the share of the core that the clock tree,
-# hold buffers and repair add after placement
+# hold buffers and repair add after placement (2.7 and 2.4 points on the
+# routed tiles of 300 and 294 rows)
 set target_utilization 58.0
-set tree_and_hold_reserve 4.0
+set tree_and_hold_reserve 2.7
 
 # pins
 set pin_layer_side M4
