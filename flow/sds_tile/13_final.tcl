@@ -22,4 +22,4 @@ report_corners 13_final
 report_checks -path_delay max -group_path_count 5 -fields {slew cap fanout} > $build/reports/13_final_setup.rpt
 report_checks -path_delay min -group_path_count 5 -corner FF > $build/reports/13_final_hold.rpt
 report_clock_skew > $build/reports/13_final_skew.rpt
-report_check_types -max_slew -max_capacitance -max_fanout -violators > $build/reports/13_final_electrical.rpt
+with_scan_enable_free {report_check_types -max_slew -max_capacitance -max_fanout -violators > $build/reports/13_final_electrical.rpt}

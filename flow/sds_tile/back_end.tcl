@@ -45,6 +45,15 @@ proc open_clocked_stage {name} {
     set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $min_clock_layer-$max_routing_layer
 }
 
+# The flow's constraints hold scan enable low behind the scan_en_q stage, so the timer passes over the slew and load
+# of its fanout, which sign-off still checks (358 ps at a repair inverter's scan-enable loads in the 294-row tile,
+# against 320 ps). Limits are repaired, and reported, with that case analysis lifted.
+proc with_scan_enable_free {script} {
+    unset_case_analysis [get_pins scan_en_q*/QN]
+    uplevel 1 $script
+    set_case_analysis 1 [get_pins scan_en_q*/QN]
+}
+
 proc report_corners {stage} {
     global build timing_corners
     set summary [open $build/reports/${stage}_slack.rpt w]
