@@ -135,101 +135,101 @@ mode = "func"
 # power-grid stage (flow/sds/5_pdn.tcl) writes; make bump-sources checks the copy, scripts/bump_sources.py write renews it
 # bump sources begin
 sources.VDD = [
-    ["M9", 4.102, 3.502], ["M9", 4.102, 8.835], ["M9", 4.102, 14.168], ["M9", 10.102, 3.502], ["M9", 10.102, 8.835], ["M9", 10.102, 14.168], ["M9", 16.102, 3.502], ["M9", 16.102, 8.835], ["M9", 16.102, 14.168],
-    ["M9", 104.102, 3.502], ["M9", 104.102, 8.835], ["M9", 104.102, 14.168], ["M9", 110.102, 3.502], ["M9", 110.102, 8.835], ["M9", 110.102, 14.168], ["M9", 116.102, 3.502], ["M9", 116.102, 8.835], ["M9", 116.102, 14.168],
-    ["M9", 54.102, 53.502], ["M9", 54.102, 58.835], ["M9", 54.102, 64.168], ["M9", 60.102, 53.502], ["M9", 60.102, 58.835], ["M9", 60.102, 64.168], ["M9", 66.102, 53.502], ["M9", 66.102, 58.835], ["M9", 66.102, 64.168],
-    ["M9", 4.102, 103.502], ["M9", 4.102, 108.835], ["M9", 4.102, 114.168], ["M9", 10.102, 103.502], ["M9", 10.102, 108.835], ["M9", 10.102, 114.168], ["M9", 16.102, 103.502], ["M9", 16.102, 108.835], ["M9", 16.102, 114.168],
-    ["M9", 104.102, 103.502], ["M9", 104.102, 108.835], ["M9", 104.102, 114.168], ["M9", 110.102, 103.502], ["M9", 110.102, 108.835], ["M9", 110.102, 114.168], ["M9", 116.102, 103.502], ["M9", 116.102, 108.835], ["M9", 116.102, 114.168],
-    ["M9", 54.102, 153.502], ["M9", 54.102, 158.835], ["M9", 54.102, 164.168], ["M9", 60.102, 153.502], ["M9", 60.102, 158.835], ["M9", 60.102, 164.168], ["M9", 66.102, 153.502], ["M9", 66.102, 158.835], ["M9", 66.102, 164.168],
-    ["M9", 4.102, 203.502], ["M9", 4.102, 208.835], ["M9", 4.102, 214.168], ["M9", 10.102, 203.502], ["M9", 10.102, 208.835], ["M9", 10.102, 214.168], ["M9", 16.102, 203.502], ["M9", 16.102, 208.835], ["M9", 16.102, 214.168],
-    ["M9", 104.102, 203.502], ["M9", 104.102, 208.835], ["M9", 104.102, 214.168], ["M9", 110.102, 203.502], ["M9", 110.102, 208.835], ["M9", 110.102, 214.168], ["M9", 116.102, 203.502], ["M9", 116.102, 208.835], ["M9", 116.102, 214.168],
-    ["M9", 54.102, 253.502], ["M9", 54.102, 258.835], ["M9", 54.102, 264.168], ["M9", 60.102, 253.502], ["M9", 60.102, 258.835], ["M9", 60.102, 264.168], ["M9", 66.102, 253.502], ["M9", 66.102, 258.835], ["M9", 66.102, 264.168],
-    ["M9", 4.102, 303.502], ["M9", 4.102, 308.835], ["M9", 4.102, 314.168], ["M9", 10.102, 303.502], ["M9", 10.102, 308.835], ["M9", 10.102, 314.168], ["M9", 16.102, 303.502], ["M9", 16.102, 308.835], ["M9", 16.102, 314.168],
-    ["M9", 104.102, 303.502], ["M9", 104.102, 308.835], ["M9", 104.102, 314.168], ["M9", 110.102, 303.502], ["M9", 110.102, 308.835], ["M9", 110.102, 314.168], ["M9", 116.102, 303.502], ["M9", 116.102, 308.835], ["M9", 116.102, 314.168],
-    ["M9", 54.102, 353.502], ["M9", 54.102, 358.835], ["M9", 54.102, 364.168], ["M9", 60.102, 353.502], ["M9", 60.102, 358.835], ["M9", 60.102, 364.168], ["M9", 66.102, 353.502], ["M9", 66.102, 358.835], ["M9", 66.102, 364.168],
-    ["M9", 4.102, 403.502], ["M9", 4.102, 408.835], ["M9", 4.102, 414.168], ["M9", 10.102, 403.502], ["M9", 10.102, 408.835], ["M9", 10.102, 414.168], ["M9", 16.102, 403.502], ["M9", 16.102, 408.835], ["M9", 16.102, 414.168],
-    ["M9", 104.102, 403.502], ["M9", 104.102, 408.835], ["M9", 104.102, 414.168], ["M9", 110.102, 403.502], ["M9", 110.102, 408.835], ["M9", 110.102, 414.168], ["M9", 116.102, 403.502], ["M9", 116.102, 408.835], ["M9", 116.102, 414.168],
-    ["M9", 54.102, 453.502], ["M9", 54.102, 458.835], ["M9", 54.102, 464.168], ["M9", 60.102, 453.502], ["M9", 60.102, 458.835], ["M9", 60.102, 464.168], ["M9", 66.102, 453.502], ["M9", 66.102, 458.835], ["M9", 66.102, 464.168],
-    ["M9", 4.102, 503.502], ["M9", 4.102, 508.835], ["M9", 4.102, 514.168], ["M9", 10.102, 503.502], ["M9", 10.102, 508.835], ["M9", 10.102, 514.168], ["M9", 16.102, 503.502], ["M9", 16.102, 508.835], ["M9", 16.102, 514.168],
-    ["M9", 104.102, 503.502], ["M9", 104.102, 508.835], ["M9", 104.102, 514.168], ["M9", 110.102, 503.502], ["M9", 110.102, 508.835], ["M9", 110.102, 514.168], ["M9", 116.102, 503.502], ["M9", 116.102, 508.835], ["M9", 116.102, 514.168],
-    ["M9", 54.102, 553.502], ["M9", 54.102, 558.835], ["M9", 54.102, 564.168], ["M9", 60.102, 553.502], ["M9", 60.102, 558.835], ["M9", 60.102, 564.168], ["M9", 66.102, 553.502], ["M9", 66.102, 558.835], ["M9", 66.102, 564.168],
-    ["M9", 4.102, 603.502], ["M9", 4.102, 608.835], ["M9", 4.102, 614.168], ["M9", 10.102, 603.502], ["M9", 10.102, 608.835], ["M9", 10.102, 614.168], ["M9", 16.102, 603.502], ["M9", 16.102, 608.835], ["M9", 16.102, 614.168],
-    ["M9", 104.102, 603.502], ["M9", 104.102, 608.835], ["M9", 104.102, 614.168], ["M9", 110.102, 603.502], ["M9", 110.102, 608.835], ["M9", 110.102, 614.168], ["M9", 116.102, 603.502], ["M9", 116.102, 608.835], ["M9", 116.102, 614.168],
-    ["M9", 54.102, 653.502], ["M9", 54.102, 658.835], ["M9", 54.102, 664.168], ["M9", 60.102, 653.502], ["M9", 60.102, 658.835], ["M9", 60.102, 664.168], ["M9", 66.102, 653.502], ["M9", 66.102, 658.835], ["M9", 66.102, 664.168],
-    ["M9", 4.102, 703.502], ["M9", 4.102, 708.835], ["M9", 4.102, 714.168], ["M9", 10.102, 703.502], ["M9", 10.102, 708.835], ["M9", 10.102, 714.168], ["M9", 16.102, 703.502], ["M9", 16.102, 708.835], ["M9", 16.102, 714.168],
-    ["M9", 104.102, 703.502], ["M9", 104.102, 708.835], ["M9", 104.102, 714.168], ["M9", 110.102, 703.502], ["M9", 110.102, 708.835], ["M9", 110.102, 714.168], ["M9", 116.102, 703.502], ["M9", 116.102, 708.835], ["M9", 116.102, 714.168],
-    ["M9", 54.102, 753.502], ["M9", 54.102, 758.835], ["M9", 54.102, 764.168], ["M9", 60.102, 753.502], ["M9", 60.102, 758.835], ["M9", 60.102, 764.168], ["M9", 66.102, 753.502], ["M9", 66.102, 758.835], ["M9", 66.102, 764.168],
-    ["M9", 4.102, 803.502], ["M9", 4.102, 808.835], ["M9", 4.102, 814.168], ["M9", 10.102, 803.502], ["M9", 10.102, 808.835], ["M9", 10.102, 814.168], ["M9", 16.102, 803.502], ["M9", 16.102, 808.835], ["M9", 16.102, 814.168],
-    ["M9", 104.102, 803.502], ["M9", 104.102, 808.835], ["M9", 104.102, 814.168], ["M9", 110.102, 803.502], ["M9", 110.102, 808.835], ["M9", 110.102, 814.168], ["M9", 116.102, 803.502], ["M9", 116.102, 808.835], ["M9", 116.102, 814.168],
-    ["M9", 54.102, 853.502], ["M9", 54.102, 858.835], ["M9", 54.102, 864.168], ["M9", 60.102, 853.502], ["M9", 60.102, 858.835], ["M9", 60.102, 864.168], ["M9", 66.102, 853.502], ["M9", 66.102, 858.835], ["M9", 66.102, 864.168],
-    ["M9", 4.102, 903.502], ["M9", 4.102, 908.835], ["M9", 4.102, 914.168], ["M9", 10.102, 903.502], ["M9", 10.102, 908.835], ["M9", 10.102, 914.168], ["M9", 16.102, 903.502], ["M9", 16.102, 908.835], ["M9", 16.102, 914.168],
-    ["M9", 104.102, 903.502], ["M9", 104.102, 908.835], ["M9", 104.102, 914.168], ["M9", 110.102, 903.502], ["M9", 110.102, 908.835], ["M9", 110.102, 914.168], ["M9", 116.102, 903.502], ["M9", 116.102, 908.835], ["M9", 116.102, 914.168],
-    ["M9", 54.102, 953.502], ["M9", 54.102, 958.835], ["M9", 54.102, 964.168], ["M9", 60.102, 953.502], ["M9", 60.102, 958.835], ["M9", 60.102, 964.168], ["M9", 66.102, 953.502], ["M9", 66.102, 958.835], ["M9", 66.102, 964.168],
-    ["M9", 4.102, 1003.502], ["M9", 4.102, 1008.835], ["M9", 4.102, 1014.168], ["M9", 10.102, 1003.502], ["M9", 10.102, 1008.835], ["M9", 10.102, 1014.168], ["M9", 16.102, 1003.502], ["M9", 16.102, 1008.835], ["M9", 16.102, 1014.168],
-    ["M9", 104.102, 1003.502], ["M9", 104.102, 1008.835], ["M9", 104.102, 1014.168], ["M9", 110.102, 1003.502], ["M9", 110.102, 1008.835], ["M9", 110.102, 1014.168], ["M9", 116.102, 1003.502], ["M9", 116.102, 1008.835], ["M9", 116.102, 1014.168],
-    ["M9", 54.102, 1053.502], ["M9", 54.102, 1058.835], ["M9", 54.102, 1064.168], ["M9", 60.102, 1053.502], ["M9", 60.102, 1058.835], ["M9", 60.102, 1064.168], ["M9", 66.102, 1053.502], ["M9", 66.102, 1058.835], ["M9", 66.102, 1064.168],
-    ["M9", 4.102, 1103.502], ["M9", 4.102, 1108.835], ["M9", 4.102, 1114.168], ["M9", 10.102, 1103.502], ["M9", 10.102, 1108.835], ["M9", 10.102, 1114.168], ["M9", 16.102, 1103.502], ["M9", 16.102, 1108.835], ["M9", 16.102, 1114.168],
-    ["M9", 104.102, 1103.502], ["M9", 104.102, 1108.835], ["M9", 104.102, 1114.168], ["M9", 110.102, 1103.502], ["M9", 110.102, 1108.835], ["M9", 110.102, 1114.168], ["M9", 116.102, 1103.502], ["M9", 116.102, 1108.835], ["M9", 116.102, 1114.168],
-    ["M9", 54.102, 1153.502], ["M9", 54.102, 1158.835], ["M9", 54.102, 1164.168], ["M9", 60.102, 1153.502], ["M9", 60.102, 1158.835], ["M9", 60.102, 1164.168], ["M9", 66.102, 1153.502], ["M9", 66.102, 1158.835], ["M9", 66.102, 1164.168],
-    ["M9", 4.102, 1203.502], ["M9", 4.102, 1208.835], ["M9", 4.102, 1214.168], ["M9", 10.102, 1203.502], ["M9", 10.102, 1208.835], ["M9", 10.102, 1214.168], ["M9", 16.102, 1203.502], ["M9", 16.102, 1208.835], ["M9", 16.102, 1214.168],
-    ["M9", 104.102, 1203.502], ["M9", 104.102, 1208.835], ["M9", 104.102, 1214.168], ["M9", 110.102, 1203.502], ["M9", 110.102, 1208.835], ["M9", 110.102, 1214.168], ["M9", 116.102, 1203.502], ["M9", 116.102, 1208.835], ["M9", 116.102, 1214.168],
-    ["M9", 54.102, 1253.502], ["M9", 54.102, 1258.835], ["M9", 54.102, 1264.168], ["M9", 60.102, 1253.502], ["M9", 60.102, 1258.835], ["M9", 60.102, 1264.168], ["M9", 66.102, 1253.502], ["M9", 66.102, 1258.835], ["M9", 66.102, 1264.168],
-    ["M9", 4.102, 1303.502], ["M9", 4.102, 1308.835], ["M9", 4.102, 1314.168], ["M9", 10.102, 1303.502], ["M9", 10.102, 1308.835], ["M9", 10.102, 1314.168], ["M9", 16.102, 1303.502], ["M9", 16.102, 1308.835], ["M9", 16.102, 1314.168],
-    ["M9", 104.102, 1303.502], ["M9", 104.102, 1308.835], ["M9", 104.102, 1314.168], ["M9", 110.102, 1303.502], ["M9", 110.102, 1308.835], ["M9", 110.102, 1314.168], ["M9", 116.102, 1303.502], ["M9", 116.102, 1308.835], ["M9", 116.102, 1314.168],
-    ["M9", 54.102, 1353.502], ["M9", 54.102, 1358.835], ["M9", 54.102, 1364.168], ["M9", 60.102, 1353.502], ["M9", 60.102, 1358.835], ["M9", 60.102, 1364.168], ["M9", 66.102, 1353.502], ["M9", 66.102, 1358.835], ["M9", 66.102, 1364.168],
-    ["M9", 4.102, 1403.502], ["M9", 4.102, 1408.835], ["M9", 4.102, 1414.168], ["M9", 10.102, 1403.502], ["M9", 10.102, 1408.835], ["M9", 10.102, 1414.168], ["M9", 16.102, 1403.502], ["M9", 16.102, 1408.835], ["M9", 16.102, 1414.168],
-    ["M9", 104.102, 1403.502], ["M9", 104.102, 1408.835], ["M9", 104.102, 1414.168], ["M9", 110.102, 1403.502], ["M9", 110.102, 1408.835], ["M9", 110.102, 1414.168], ["M9", 116.102, 1403.502], ["M9", 116.102, 1408.835], ["M9", 116.102, 1414.168],
-    ["M9", 54.102, 1453.502], ["M9", 54.102, 1458.835], ["M9", 54.102, 1464.168], ["M9", 60.102, 1453.502], ["M9", 60.102, 1458.835], ["M9", 60.102, 1464.168], ["M9", 66.102, 1453.502], ["M9", 66.102, 1458.835], ["M9", 66.102, 1464.168],
-    ["M9", 4.102, 1503.502], ["M9", 4.102, 1508.835], ["M9", 4.102, 1514.168], ["M9", 10.102, 1503.502], ["M9", 10.102, 1508.835], ["M9", 10.102, 1514.168], ["M9", 16.102, 1503.502], ["M9", 16.102, 1508.835], ["M9", 16.102, 1514.168],
-    ["M9", 104.102, 1503.502], ["M9", 104.102, 1508.835], ["M9", 104.102, 1514.168], ["M9", 110.102, 1503.502], ["M9", 110.102, 1508.835], ["M9", 110.102, 1514.168], ["M9", 116.102, 1503.502], ["M9", 116.102, 1508.835], ["M9", 116.102, 1514.168],
+    ["M9", 4.102, -3.518], ["M9", 4.102, 1.815], ["M9", 4.102, 7.148], ["M9", 10.102, -3.518], ["M9", 10.102, 1.815], ["M9", 10.102, 7.148], ["M9", 16.102, -3.518], ["M9", 16.102, 1.815], ["M9", 16.102, 7.148],
+    ["M9", 104.102, -3.518], ["M9", 104.102, 1.815], ["M9", 104.102, 7.148], ["M9", 110.102, -3.518], ["M9", 110.102, 1.815], ["M9", 110.102, 7.148], ["M9", 116.102, -3.518], ["M9", 116.102, 1.815], ["M9", 116.102, 7.148],
+    ["M9", 54.102, 46.482], ["M9", 54.102, 51.815], ["M9", 54.102, 57.148], ["M9", 60.102, 46.482], ["M9", 60.102, 51.815], ["M9", 60.102, 57.148], ["M9", 66.102, 46.482], ["M9", 66.102, 51.815], ["M9", 66.102, 57.148],
+    ["M9", 4.102, 96.482], ["M9", 4.102, 101.815], ["M9", 4.102, 107.148], ["M9", 10.102, 96.482], ["M9", 10.102, 101.815], ["M9", 10.102, 107.148], ["M9", 16.102, 96.482], ["M9", 16.102, 101.815], ["M9", 16.102, 107.148],
+    ["M9", 104.102, 96.482], ["M9", 104.102, 101.815], ["M9", 104.102, 107.148], ["M9", 110.102, 96.482], ["M9", 110.102, 101.815], ["M9", 110.102, 107.148], ["M9", 116.102, 96.482], ["M9", 116.102, 101.815], ["M9", 116.102, 107.148],
+    ["M9", 54.102, 146.482], ["M9", 54.102, 151.815], ["M9", 54.102, 157.148], ["M9", 60.102, 146.482], ["M9", 60.102, 151.815], ["M9", 60.102, 157.148], ["M9", 66.102, 146.482], ["M9", 66.102, 151.815], ["M9", 66.102, 157.148],
+    ["M9", 4.102, 196.482], ["M9", 4.102, 201.815], ["M9", 4.102, 207.148], ["M9", 10.102, 196.482], ["M9", 10.102, 201.815], ["M9", 10.102, 207.148], ["M9", 16.102, 196.482], ["M9", 16.102, 201.815], ["M9", 16.102, 207.148],
+    ["M9", 104.102, 196.482], ["M9", 104.102, 201.815], ["M9", 104.102, 207.148], ["M9", 110.102, 196.482], ["M9", 110.102, 201.815], ["M9", 110.102, 207.148], ["M9", 116.102, 196.482], ["M9", 116.102, 201.815], ["M9", 116.102, 207.148],
+    ["M9", 54.102, 246.482], ["M9", 54.102, 251.815], ["M9", 54.102, 257.148], ["M9", 60.102, 246.482], ["M9", 60.102, 251.815], ["M9", 60.102, 257.148], ["M9", 66.102, 246.482], ["M9", 66.102, 251.815], ["M9", 66.102, 257.148],
+    ["M9", 4.102, 296.482], ["M9", 4.102, 301.815], ["M9", 4.102, 307.148], ["M9", 10.102, 296.482], ["M9", 10.102, 301.815], ["M9", 10.102, 307.148], ["M9", 16.102, 296.482], ["M9", 16.102, 301.815], ["M9", 16.102, 307.148],
+    ["M9", 104.102, 296.482], ["M9", 104.102, 301.815], ["M9", 104.102, 307.148], ["M9", 110.102, 296.482], ["M9", 110.102, 301.815], ["M9", 110.102, 307.148], ["M9", 116.102, 296.482], ["M9", 116.102, 301.815], ["M9", 116.102, 307.148],
+    ["M9", 54.102, 346.482], ["M9", 54.102, 351.815], ["M9", 54.102, 357.148], ["M9", 60.102, 346.482], ["M9", 60.102, 351.815], ["M9", 60.102, 357.148], ["M9", 66.102, 346.482], ["M9", 66.102, 351.815], ["M9", 66.102, 357.148],
+    ["M9", 4.102, 396.482], ["M9", 4.102, 401.815], ["M9", 4.102, 407.148], ["M9", 10.102, 396.482], ["M9", 10.102, 401.815], ["M9", 10.102, 407.148], ["M9", 16.102, 396.482], ["M9", 16.102, 401.815], ["M9", 16.102, 407.148],
+    ["M9", 104.102, 396.482], ["M9", 104.102, 401.815], ["M9", 104.102, 407.148], ["M9", 110.102, 396.482], ["M9", 110.102, 401.815], ["M9", 110.102, 407.148], ["M9", 116.102, 396.482], ["M9", 116.102, 401.815], ["M9", 116.102, 407.148],
+    ["M9", 54.102, 446.482], ["M9", 54.102, 451.815], ["M9", 54.102, 457.148], ["M9", 60.102, 446.482], ["M9", 60.102, 451.815], ["M9", 60.102, 457.148], ["M9", 66.102, 446.482], ["M9", 66.102, 451.815], ["M9", 66.102, 457.148],
+    ["M9", 4.102, 496.482], ["M9", 4.102, 501.815], ["M9", 4.102, 507.148], ["M9", 10.102, 496.482], ["M9", 10.102, 501.815], ["M9", 10.102, 507.148], ["M9", 16.102, 496.482], ["M9", 16.102, 501.815], ["M9", 16.102, 507.148],
+    ["M9", 104.102, 496.482], ["M9", 104.102, 501.815], ["M9", 104.102, 507.148], ["M9", 110.102, 496.482], ["M9", 110.102, 501.815], ["M9", 110.102, 507.148], ["M9", 116.102, 496.482], ["M9", 116.102, 501.815], ["M9", 116.102, 507.148],
+    ["M9", 54.102, 546.482], ["M9", 54.102, 551.815], ["M9", 54.102, 557.148], ["M9", 60.102, 546.482], ["M9", 60.102, 551.815], ["M9", 60.102, 557.148], ["M9", 66.102, 546.482], ["M9", 66.102, 551.815], ["M9", 66.102, 557.148],
+    ["M9", 4.102, 596.482], ["M9", 4.102, 601.815], ["M9", 4.102, 607.148], ["M9", 10.102, 596.482], ["M9", 10.102, 601.815], ["M9", 10.102, 607.148], ["M9", 16.102, 596.482], ["M9", 16.102, 601.815], ["M9", 16.102, 607.148],
+    ["M9", 104.102, 596.482], ["M9", 104.102, 601.815], ["M9", 104.102, 607.148], ["M9", 110.102, 596.482], ["M9", 110.102, 601.815], ["M9", 110.102, 607.148], ["M9", 116.102, 596.482], ["M9", 116.102, 601.815], ["M9", 116.102, 607.148],
+    ["M9", 54.102, 646.482], ["M9", 54.102, 651.815], ["M9", 54.102, 657.148], ["M9", 60.102, 646.482], ["M9", 60.102, 651.815], ["M9", 60.102, 657.148], ["M9", 66.102, 646.482], ["M9", 66.102, 651.815], ["M9", 66.102, 657.148],
+    ["M9", 4.102, 696.482], ["M9", 4.102, 701.815], ["M9", 4.102, 707.148], ["M9", 10.102, 696.482], ["M9", 10.102, 701.815], ["M9", 10.102, 707.148], ["M9", 16.102, 696.482], ["M9", 16.102, 701.815], ["M9", 16.102, 707.148],
+    ["M9", 104.102, 696.482], ["M9", 104.102, 701.815], ["M9", 104.102, 707.148], ["M9", 110.102, 696.482], ["M9", 110.102, 701.815], ["M9", 110.102, 707.148], ["M9", 116.102, 696.482], ["M9", 116.102, 701.815], ["M9", 116.102, 707.148],
+    ["M9", 54.102, 746.482], ["M9", 54.102, 751.815], ["M9", 54.102, 757.148], ["M9", 60.102, 746.482], ["M9", 60.102, 751.815], ["M9", 60.102, 757.148], ["M9", 66.102, 746.482], ["M9", 66.102, 751.815], ["M9", 66.102, 757.148],
+    ["M9", 4.102, 796.482], ["M9", 4.102, 801.815], ["M9", 4.102, 807.148], ["M9", 10.102, 796.482], ["M9", 10.102, 801.815], ["M9", 10.102, 807.148], ["M9", 16.102, 796.482], ["M9", 16.102, 801.815], ["M9", 16.102, 807.148],
+    ["M9", 104.102, 796.482], ["M9", 104.102, 801.815], ["M9", 104.102, 807.148], ["M9", 110.102, 796.482], ["M9", 110.102, 801.815], ["M9", 110.102, 807.148], ["M9", 116.102, 796.482], ["M9", 116.102, 801.815], ["M9", 116.102, 807.148],
+    ["M9", 54.102, 846.482], ["M9", 54.102, 851.815], ["M9", 54.102, 857.148], ["M9", 60.102, 846.482], ["M9", 60.102, 851.815], ["M9", 60.102, 857.148], ["M9", 66.102, 846.482], ["M9", 66.102, 851.815], ["M9", 66.102, 857.148],
+    ["M9", 4.102, 896.482], ["M9", 4.102, 901.815], ["M9", 4.102, 907.148], ["M9", 10.102, 896.482], ["M9", 10.102, 901.815], ["M9", 10.102, 907.148], ["M9", 16.102, 896.482], ["M9", 16.102, 901.815], ["M9", 16.102, 907.148],
+    ["M9", 104.102, 896.482], ["M9", 104.102, 901.815], ["M9", 104.102, 907.148], ["M9", 110.102, 896.482], ["M9", 110.102, 901.815], ["M9", 110.102, 907.148], ["M9", 116.102, 896.482], ["M9", 116.102, 901.815], ["M9", 116.102, 907.148],
+    ["M9", 54.102, 946.482], ["M9", 54.102, 951.815], ["M9", 54.102, 957.148], ["M9", 60.102, 946.482], ["M9", 60.102, 951.815], ["M9", 60.102, 957.148], ["M9", 66.102, 946.482], ["M9", 66.102, 951.815], ["M9", 66.102, 957.148],
+    ["M9", 4.102, 996.482], ["M9", 4.102, 1001.815], ["M9", 4.102, 1007.148], ["M9", 10.102, 996.482], ["M9", 10.102, 1001.815], ["M9", 10.102, 1007.148], ["M9", 16.102, 996.482], ["M9", 16.102, 1001.815], ["M9", 16.102, 1007.148],
+    ["M9", 104.102, 996.482], ["M9", 104.102, 1001.815], ["M9", 104.102, 1007.148], ["M9", 110.102, 996.482], ["M9", 110.102, 1001.815], ["M9", 110.102, 1007.148], ["M9", 116.102, 996.482], ["M9", 116.102, 1001.815], ["M9", 116.102, 1007.148],
+    ["M9", 54.102, 1046.482], ["M9", 54.102, 1051.815], ["M9", 54.102, 1057.148], ["M9", 60.102, 1046.482], ["M9", 60.102, 1051.815], ["M9", 60.102, 1057.148], ["M9", 66.102, 1046.482], ["M9", 66.102, 1051.815], ["M9", 66.102, 1057.148],
+    ["M9", 4.102, 1096.482], ["M9", 4.102, 1101.815], ["M9", 4.102, 1107.148], ["M9", 10.102, 1096.482], ["M9", 10.102, 1101.815], ["M9", 10.102, 1107.148], ["M9", 16.102, 1096.482], ["M9", 16.102, 1101.815], ["M9", 16.102, 1107.148],
+    ["M9", 104.102, 1096.482], ["M9", 104.102, 1101.815], ["M9", 104.102, 1107.148], ["M9", 110.102, 1096.482], ["M9", 110.102, 1101.815], ["M9", 110.102, 1107.148], ["M9", 116.102, 1096.482], ["M9", 116.102, 1101.815], ["M9", 116.102, 1107.148],
+    ["M9", 54.102, 1146.482], ["M9", 54.102, 1151.815], ["M9", 54.102, 1157.148], ["M9", 60.102, 1146.482], ["M9", 60.102, 1151.815], ["M9", 60.102, 1157.148], ["M9", 66.102, 1146.482], ["M9", 66.102, 1151.815], ["M9", 66.102, 1157.148],
+    ["M9", 4.102, 1196.482], ["M9", 4.102, 1201.815], ["M9", 4.102, 1207.148], ["M9", 10.102, 1196.482], ["M9", 10.102, 1201.815], ["M9", 10.102, 1207.148], ["M9", 16.102, 1196.482], ["M9", 16.102, 1201.815], ["M9", 16.102, 1207.148],
+    ["M9", 104.102, 1196.482], ["M9", 104.102, 1201.815], ["M9", 104.102, 1207.148], ["M9", 110.102, 1196.482], ["M9", 110.102, 1201.815], ["M9", 110.102, 1207.148], ["M9", 116.102, 1196.482], ["M9", 116.102, 1201.815], ["M9", 116.102, 1207.148],
+    ["M9", 54.102, 1246.482], ["M9", 54.102, 1251.815], ["M9", 54.102, 1257.148], ["M9", 60.102, 1246.482], ["M9", 60.102, 1251.815], ["M9", 60.102, 1257.148], ["M9", 66.102, 1246.482], ["M9", 66.102, 1251.815], ["M9", 66.102, 1257.148],
+    ["M9", 4.102, 1296.482], ["M9", 4.102, 1301.815], ["M9", 4.102, 1307.148], ["M9", 10.102, 1296.482], ["M9", 10.102, 1301.815], ["M9", 10.102, 1307.148], ["M9", 16.102, 1296.482], ["M9", 16.102, 1301.815], ["M9", 16.102, 1307.148],
+    ["M9", 104.102, 1296.482], ["M9", 104.102, 1301.815], ["M9", 104.102, 1307.148], ["M9", 110.102, 1296.482], ["M9", 110.102, 1301.815], ["M9", 110.102, 1307.148], ["M9", 116.102, 1296.482], ["M9", 116.102, 1301.815], ["M9", 116.102, 1307.148],
+    ["M9", 54.102, 1346.482], ["M9", 54.102, 1351.815], ["M9", 54.102, 1357.148], ["M9", 60.102, 1346.482], ["M9", 60.102, 1351.815], ["M9", 60.102, 1357.148], ["M9", 66.102, 1346.482], ["M9", 66.102, 1351.815], ["M9", 66.102, 1357.148],
+    ["M9", 4.102, 1396.482], ["M9", 4.102, 1401.815], ["M9", 4.102, 1407.148], ["M9", 10.102, 1396.482], ["M9", 10.102, 1401.815], ["M9", 10.102, 1407.148], ["M9", 16.102, 1396.482], ["M9", 16.102, 1401.815], ["M9", 16.102, 1407.148],
+    ["M9", 104.102, 1396.482], ["M9", 104.102, 1401.815], ["M9", 104.102, 1407.148], ["M9", 110.102, 1396.482], ["M9", 110.102, 1401.815], ["M9", 110.102, 1407.148], ["M9", 116.102, 1396.482], ["M9", 116.102, 1401.815], ["M9", 116.102, 1407.148],
+    ["M9", 54.102, 1446.482], ["M9", 54.102, 1451.815], ["M9", 54.102, 1457.148], ["M9", 60.102, 1446.482], ["M9", 60.102, 1451.815], ["M9", 60.102, 1457.148], ["M9", 66.102, 1446.482], ["M9", 66.102, 1451.815], ["M9", 66.102, 1457.148],
+    ["M9", 4.102, 1496.482], ["M9", 4.102, 1501.815], ["M9", 4.102, 1507.148], ["M9", 10.102, 1496.482], ["M9", 10.102, 1501.815], ["M9", 10.102, 1507.148], ["M9", 16.102, 1496.482], ["M9", 16.102, 1501.815], ["M9", 16.102, 1507.148],
+    ["M9", 104.102, 1496.482], ["M9", 104.102, 1501.815], ["M9", 104.102, 1507.148], ["M9", 110.102, 1496.482], ["M9", 110.102, 1501.815], ["M9", 110.102, 1507.148], ["M9", 116.102, 1496.482], ["M9", 116.102, 1501.815], ["M9", 116.102, 1507.148],
 ]
 sources.VSS = [
-    ["M9", 54.102, 3.502], ["M9", 54.102, 8.835], ["M9", 54.102, 14.168], ["M9", 60.102, 3.502], ["M9", 60.102, 8.835], ["M9", 60.102, 14.168], ["M9", 66.102, 3.502], ["M9", 66.102, 8.835], ["M9", 66.102, 14.168],
-    ["M9", 4.102, 53.502], ["M9", 4.102, 58.835], ["M9", 4.102, 64.168], ["M9", 10.102, 53.502], ["M9", 10.102, 58.835], ["M9", 10.102, 64.168], ["M9", 16.102, 53.502], ["M9", 16.102, 58.835], ["M9", 16.102, 64.168],
-    ["M9", 104.102, 53.502], ["M9", 104.102, 58.835], ["M9", 104.102, 64.168], ["M9", 110.102, 53.502], ["M9", 110.102, 58.835], ["M9", 110.102, 64.168], ["M9", 116.102, 53.502], ["M9", 116.102, 58.835], ["M9", 116.102, 64.168],
-    ["M9", 54.102, 103.502], ["M9", 54.102, 108.835], ["M9", 54.102, 114.168], ["M9", 60.102, 103.502], ["M9", 60.102, 108.835], ["M9", 60.102, 114.168], ["M9", 66.102, 103.502], ["M9", 66.102, 108.835], ["M9", 66.102, 114.168],
-    ["M9", 4.102, 153.502], ["M9", 4.102, 158.835], ["M9", 4.102, 164.168], ["M9", 10.102, 153.502], ["M9", 10.102, 158.835], ["M9", 10.102, 164.168], ["M9", 16.102, 153.502], ["M9", 16.102, 158.835], ["M9", 16.102, 164.168],
-    ["M9", 104.102, 153.502], ["M9", 104.102, 158.835], ["M9", 104.102, 164.168], ["M9", 110.102, 153.502], ["M9", 110.102, 158.835], ["M9", 110.102, 164.168], ["M9", 116.102, 153.502], ["M9", 116.102, 158.835], ["M9", 116.102, 164.168],
-    ["M9", 54.102, 203.502], ["M9", 54.102, 208.835], ["M9", 54.102, 214.168], ["M9", 60.102, 203.502], ["M9", 60.102, 208.835], ["M9", 60.102, 214.168], ["M9", 66.102, 203.502], ["M9", 66.102, 208.835], ["M9", 66.102, 214.168],
-    ["M9", 4.102, 253.502], ["M9", 4.102, 258.835], ["M9", 4.102, 264.168], ["M9", 10.102, 253.502], ["M9", 10.102, 258.835], ["M9", 10.102, 264.168], ["M9", 16.102, 253.502], ["M9", 16.102, 258.835], ["M9", 16.102, 264.168],
-    ["M9", 104.102, 253.502], ["M9", 104.102, 258.835], ["M9", 104.102, 264.168], ["M9", 110.102, 253.502], ["M9", 110.102, 258.835], ["M9", 110.102, 264.168], ["M9", 116.102, 253.502], ["M9", 116.102, 258.835], ["M9", 116.102, 264.168],
-    ["M9", 54.102, 303.502], ["M9", 54.102, 308.835], ["M9", 54.102, 314.168], ["M9", 60.102, 303.502], ["M9", 60.102, 308.835], ["M9", 60.102, 314.168], ["M9", 66.102, 303.502], ["M9", 66.102, 308.835], ["M9", 66.102, 314.168],
-    ["M9", 4.102, 353.502], ["M9", 4.102, 358.835], ["M9", 4.102, 364.168], ["M9", 10.102, 353.502], ["M9", 10.102, 358.835], ["M9", 10.102, 364.168], ["M9", 16.102, 353.502], ["M9", 16.102, 358.835], ["M9", 16.102, 364.168],
-    ["M9", 104.102, 353.502], ["M9", 104.102, 358.835], ["M9", 104.102, 364.168], ["M9", 110.102, 353.502], ["M9", 110.102, 358.835], ["M9", 110.102, 364.168], ["M9", 116.102, 353.502], ["M9", 116.102, 358.835], ["M9", 116.102, 364.168],
-    ["M9", 54.102, 403.502], ["M9", 54.102, 408.835], ["M9", 54.102, 414.168], ["M9", 60.102, 403.502], ["M9", 60.102, 408.835], ["M9", 60.102, 414.168], ["M9", 66.102, 403.502], ["M9", 66.102, 408.835], ["M9", 66.102, 414.168],
-    ["M9", 4.102, 453.502], ["M9", 4.102, 458.835], ["M9", 4.102, 464.168], ["M9", 10.102, 453.502], ["M9", 10.102, 458.835], ["M9", 10.102, 464.168], ["M9", 16.102, 453.502], ["M9", 16.102, 458.835], ["M9", 16.102, 464.168],
-    ["M9", 104.102, 453.502], ["M9", 104.102, 458.835], ["M9", 104.102, 464.168], ["M9", 110.102, 453.502], ["M9", 110.102, 458.835], ["M9", 110.102, 464.168], ["M9", 116.102, 453.502], ["M9", 116.102, 458.835], ["M9", 116.102, 464.168],
-    ["M9", 54.102, 503.502], ["M9", 54.102, 508.835], ["M9", 54.102, 514.168], ["M9", 60.102, 503.502], ["M9", 60.102, 508.835], ["M9", 60.102, 514.168], ["M9", 66.102, 503.502], ["M9", 66.102, 508.835], ["M9", 66.102, 514.168],
-    ["M9", 4.102, 553.502], ["M9", 4.102, 558.835], ["M9", 4.102, 564.168], ["M9", 10.102, 553.502], ["M9", 10.102, 558.835], ["M9", 10.102, 564.168], ["M9", 16.102, 553.502], ["M9", 16.102, 558.835], ["M9", 16.102, 564.168],
-    ["M9", 104.102, 553.502], ["M9", 104.102, 558.835], ["M9", 104.102, 564.168], ["M9", 110.102, 553.502], ["M9", 110.102, 558.835], ["M9", 110.102, 564.168], ["M9", 116.102, 553.502], ["M9", 116.102, 558.835], ["M9", 116.102, 564.168],
-    ["M9", 54.102, 603.502], ["M9", 54.102, 608.835], ["M9", 54.102, 614.168], ["M9", 60.102, 603.502], ["M9", 60.102, 608.835], ["M9", 60.102, 614.168], ["M9", 66.102, 603.502], ["M9", 66.102, 608.835], ["M9", 66.102, 614.168],
-    ["M9", 4.102, 653.502], ["M9", 4.102, 658.835], ["M9", 4.102, 664.168], ["M9", 10.102, 653.502], ["M9", 10.102, 658.835], ["M9", 10.102, 664.168], ["M9", 16.102, 653.502], ["M9", 16.102, 658.835], ["M9", 16.102, 664.168],
-    ["M9", 104.102, 653.502], ["M9", 104.102, 658.835], ["M9", 104.102, 664.168], ["M9", 110.102, 653.502], ["M9", 110.102, 658.835], ["M9", 110.102, 664.168], ["M9", 116.102, 653.502], ["M9", 116.102, 658.835], ["M9", 116.102, 664.168],
-    ["M9", 54.102, 703.502], ["M9", 54.102, 708.835], ["M9", 54.102, 714.168], ["M9", 60.102, 703.502], ["M9", 60.102, 708.835], ["M9", 60.102, 714.168], ["M9", 66.102, 703.502], ["M9", 66.102, 708.835], ["M9", 66.102, 714.168],
-    ["M9", 4.102, 753.502], ["M9", 4.102, 758.835], ["M9", 4.102, 764.168], ["M9", 10.102, 753.502], ["M9", 10.102, 758.835], ["M9", 10.102, 764.168], ["M9", 16.102, 753.502], ["M9", 16.102, 758.835], ["M9", 16.102, 764.168],
-    ["M9", 104.102, 753.502], ["M9", 104.102, 758.835], ["M9", 104.102, 764.168], ["M9", 110.102, 753.502], ["M9", 110.102, 758.835], ["M9", 110.102, 764.168], ["M9", 116.102, 753.502], ["M9", 116.102, 758.835], ["M9", 116.102, 764.168],
-    ["M9", 54.102, 803.502], ["M9", 54.102, 808.835], ["M9", 54.102, 814.168], ["M9", 60.102, 803.502], ["M9", 60.102, 808.835], ["M9", 60.102, 814.168], ["M9", 66.102, 803.502], ["M9", 66.102, 808.835], ["M9", 66.102, 814.168],
-    ["M9", 4.102, 853.502], ["M9", 4.102, 858.835], ["M9", 4.102, 864.168], ["M9", 10.102, 853.502], ["M9", 10.102, 858.835], ["M9", 10.102, 864.168], ["M9", 16.102, 853.502], ["M9", 16.102, 858.835], ["M9", 16.102, 864.168],
-    ["M9", 104.102, 853.502], ["M9", 104.102, 858.835], ["M9", 104.102, 864.168], ["M9", 110.102, 853.502], ["M9", 110.102, 858.835], ["M9", 110.102, 864.168], ["M9", 116.102, 853.502], ["M9", 116.102, 858.835], ["M9", 116.102, 864.168],
-    ["M9", 54.102, 903.502], ["M9", 54.102, 908.835], ["M9", 54.102, 914.168], ["M9", 60.102, 903.502], ["M9", 60.102, 908.835], ["M9", 60.102, 914.168], ["M9", 66.102, 903.502], ["M9", 66.102, 908.835], ["M9", 66.102, 914.168],
-    ["M9", 4.102, 953.502], ["M9", 4.102, 958.835], ["M9", 4.102, 964.168], ["M9", 10.102, 953.502], ["M9", 10.102, 958.835], ["M9", 10.102, 964.168], ["M9", 16.102, 953.502], ["M9", 16.102, 958.835], ["M9", 16.102, 964.168],
-    ["M9", 104.102, 953.502], ["M9", 104.102, 958.835], ["M9", 104.102, 964.168], ["M9", 110.102, 953.502], ["M9", 110.102, 958.835], ["M9", 110.102, 964.168], ["M9", 116.102, 953.502], ["M9", 116.102, 958.835], ["M9", 116.102, 964.168],
-    ["M9", 54.102, 1003.502], ["M9", 54.102, 1008.835], ["M9", 54.102, 1014.168], ["M9", 60.102, 1003.502], ["M9", 60.102, 1008.835], ["M9", 60.102, 1014.168], ["M9", 66.102, 1003.502], ["M9", 66.102, 1008.835], ["M9", 66.102, 1014.168],
-    ["M9", 4.102, 1053.502], ["M9", 4.102, 1058.835], ["M9", 4.102, 1064.168], ["M9", 10.102, 1053.502], ["M9", 10.102, 1058.835], ["M9", 10.102, 1064.168], ["M9", 16.102, 1053.502], ["M9", 16.102, 1058.835], ["M9", 16.102, 1064.168],
-    ["M9", 104.102, 1053.502], ["M9", 104.102, 1058.835], ["M9", 104.102, 1064.168], ["M9", 110.102, 1053.502], ["M9", 110.102, 1058.835], ["M9", 110.102, 1064.168], ["M9", 116.102, 1053.502], ["M9", 116.102, 1058.835], ["M9", 116.102, 1064.168],
-    ["M9", 54.102, 1103.502], ["M9", 54.102, 1108.835], ["M9", 54.102, 1114.168], ["M9", 60.102, 1103.502], ["M9", 60.102, 1108.835], ["M9", 60.102, 1114.168], ["M9", 66.102, 1103.502], ["M9", 66.102, 1108.835], ["M9", 66.102, 1114.168],
-    ["M9", 4.102, 1153.502], ["M9", 4.102, 1158.835], ["M9", 4.102, 1164.168], ["M9", 10.102, 1153.502], ["M9", 10.102, 1158.835], ["M9", 10.102, 1164.168], ["M9", 16.102, 1153.502], ["M9", 16.102, 1158.835], ["M9", 16.102, 1164.168],
-    ["M9", 104.102, 1153.502], ["M9", 104.102, 1158.835], ["M9", 104.102, 1164.168], ["M9", 110.102, 1153.502], ["M9", 110.102, 1158.835], ["M9", 110.102, 1164.168], ["M9", 116.102, 1153.502], ["M9", 116.102, 1158.835], ["M9", 116.102, 1164.168],
-    ["M9", 54.102, 1203.502], ["M9", 54.102, 1208.835], ["M9", 54.102, 1214.168], ["M9", 60.102, 1203.502], ["M9", 60.102, 1208.835], ["M9", 60.102, 1214.168], ["M9", 66.102, 1203.502], ["M9", 66.102, 1208.835], ["M9", 66.102, 1214.168],
-    ["M9", 4.102, 1253.502], ["M9", 4.102, 1258.835], ["M9", 4.102, 1264.168], ["M9", 10.102, 1253.502], ["M9", 10.102, 1258.835], ["M9", 10.102, 1264.168], ["M9", 16.102, 1253.502], ["M9", 16.102, 1258.835], ["M9", 16.102, 1264.168],
-    ["M9", 104.102, 1253.502], ["M9", 104.102, 1258.835], ["M9", 104.102, 1264.168], ["M9", 110.102, 1253.502], ["M9", 110.102, 1258.835], ["M9", 110.102, 1264.168], ["M9", 116.102, 1253.502], ["M9", 116.102, 1258.835], ["M9", 116.102, 1264.168],
-    ["M9", 54.102, 1303.502], ["M9", 54.102, 1308.835], ["M9", 54.102, 1314.168], ["M9", 60.102, 1303.502], ["M9", 60.102, 1308.835], ["M9", 60.102, 1314.168], ["M9", 66.102, 1303.502], ["M9", 66.102, 1308.835], ["M9", 66.102, 1314.168],
-    ["M9", 4.102, 1353.502], ["M9", 4.102, 1358.835], ["M9", 4.102, 1364.168], ["M9", 10.102, 1353.502], ["M9", 10.102, 1358.835], ["M9", 10.102, 1364.168], ["M9", 16.102, 1353.502], ["M9", 16.102, 1358.835], ["M9", 16.102, 1364.168],
-    ["M9", 104.102, 1353.502], ["M9", 104.102, 1358.835], ["M9", 104.102, 1364.168], ["M9", 110.102, 1353.502], ["M9", 110.102, 1358.835], ["M9", 110.102, 1364.168], ["M9", 116.102, 1353.502], ["M9", 116.102, 1358.835], ["M9", 116.102, 1364.168],
-    ["M9", 54.102, 1403.502], ["M9", 54.102, 1408.835], ["M9", 54.102, 1414.168], ["M9", 60.102, 1403.502], ["M9", 60.102, 1408.835], ["M9", 60.102, 1414.168], ["M9", 66.102, 1403.502], ["M9", 66.102, 1408.835], ["M9", 66.102, 1414.168],
-    ["M9", 4.102, 1453.502], ["M9", 4.102, 1458.835], ["M9", 4.102, 1464.168], ["M9", 10.102, 1453.502], ["M9", 10.102, 1458.835], ["M9", 10.102, 1464.168], ["M9", 16.102, 1453.502], ["M9", 16.102, 1458.835], ["M9", 16.102, 1464.168],
-    ["M9", 104.102, 1453.502], ["M9", 104.102, 1458.835], ["M9", 104.102, 1464.168], ["M9", 110.102, 1453.502], ["M9", 110.102, 1458.835], ["M9", 110.102, 1464.168], ["M9", 116.102, 1453.502], ["M9", 116.102, 1458.835], ["M9", 116.102, 1464.168],
-    ["M9", 54.102, 1503.502], ["M9", 54.102, 1508.835], ["M9", 54.102, 1514.168], ["M9", 60.102, 1503.502], ["M9", 60.102, 1508.835], ["M9", 60.102, 1514.168], ["M9", 66.102, 1503.502], ["M9", 66.102, 1508.835], ["M9", 66.102, 1514.168],
+    ["M9", 54.102, -3.518], ["M9", 54.102, 1.815], ["M9", 54.102, 7.148], ["M9", 60.102, -3.518], ["M9", 60.102, 1.815], ["M9", 60.102, 7.148], ["M9", 66.102, -3.518], ["M9", 66.102, 1.815], ["M9", 66.102, 7.148],
+    ["M9", 4.102, 46.482], ["M9", 4.102, 51.815], ["M9", 4.102, 57.148], ["M9", 10.102, 46.482], ["M9", 10.102, 51.815], ["M9", 10.102, 57.148], ["M9", 16.102, 46.482], ["M9", 16.102, 51.815], ["M9", 16.102, 57.148],
+    ["M9", 104.102, 46.482], ["M9", 104.102, 51.815], ["M9", 104.102, 57.148], ["M9", 110.102, 46.482], ["M9", 110.102, 51.815], ["M9", 110.102, 57.148], ["M9", 116.102, 46.482], ["M9", 116.102, 51.815], ["M9", 116.102, 57.148],
+    ["M9", 54.102, 96.482], ["M9", 54.102, 101.815], ["M9", 54.102, 107.148], ["M9", 60.102, 96.482], ["M9", 60.102, 101.815], ["M9", 60.102, 107.148], ["M9", 66.102, 96.482], ["M9", 66.102, 101.815], ["M9", 66.102, 107.148],
+    ["M9", 4.102, 146.482], ["M9", 4.102, 151.815], ["M9", 4.102, 157.148], ["M9", 10.102, 146.482], ["M9", 10.102, 151.815], ["M9", 10.102, 157.148], ["M9", 16.102, 146.482], ["M9", 16.102, 151.815], ["M9", 16.102, 157.148],
+    ["M9", 104.102, 146.482], ["M9", 104.102, 151.815], ["M9", 104.102, 157.148], ["M9", 110.102, 146.482], ["M9", 110.102, 151.815], ["M9", 110.102, 157.148], ["M9", 116.102, 146.482], ["M9", 116.102, 151.815], ["M9", 116.102, 157.148],
+    ["M9", 54.102, 196.482], ["M9", 54.102, 201.815], ["M9", 54.102, 207.148], ["M9", 60.102, 196.482], ["M9", 60.102, 201.815], ["M9", 60.102, 207.148], ["M9", 66.102, 196.482], ["M9", 66.102, 201.815], ["M9", 66.102, 207.148],
+    ["M9", 4.102, 246.482], ["M9", 4.102, 251.815], ["M9", 4.102, 257.148], ["M9", 10.102, 246.482], ["M9", 10.102, 251.815], ["M9", 10.102, 257.148], ["M9", 16.102, 246.482], ["M9", 16.102, 251.815], ["M9", 16.102, 257.148],
+    ["M9", 104.102, 246.482], ["M9", 104.102, 251.815], ["M9", 104.102, 257.148], ["M9", 110.102, 246.482], ["M9", 110.102, 251.815], ["M9", 110.102, 257.148], ["M9", 116.102, 246.482], ["M9", 116.102, 251.815], ["M9", 116.102, 257.148],
+    ["M9", 54.102, 296.482], ["M9", 54.102, 301.815], ["M9", 54.102, 307.148], ["M9", 60.102, 296.482], ["M9", 60.102, 301.815], ["M9", 60.102, 307.148], ["M9", 66.102, 296.482], ["M9", 66.102, 301.815], ["M9", 66.102, 307.148],
+    ["M9", 4.102, 346.482], ["M9", 4.102, 351.815], ["M9", 4.102, 357.148], ["M9", 10.102, 346.482], ["M9", 10.102, 351.815], ["M9", 10.102, 357.148], ["M9", 16.102, 346.482], ["M9", 16.102, 351.815], ["M9", 16.102, 357.148],
+    ["M9", 104.102, 346.482], ["M9", 104.102, 351.815], ["M9", 104.102, 357.148], ["M9", 110.102, 346.482], ["M9", 110.102, 351.815], ["M9", 110.102, 357.148], ["M9", 116.102, 346.482], ["M9", 116.102, 351.815], ["M9", 116.102, 357.148],
+    ["M9", 54.102, 396.482], ["M9", 54.102, 401.815], ["M9", 54.102, 407.148], ["M9", 60.102, 396.482], ["M9", 60.102, 401.815], ["M9", 60.102, 407.148], ["M9", 66.102, 396.482], ["M9", 66.102, 401.815], ["M9", 66.102, 407.148],
+    ["M9", 4.102, 446.482], ["M9", 4.102, 451.815], ["M9", 4.102, 457.148], ["M9", 10.102, 446.482], ["M9", 10.102, 451.815], ["M9", 10.102, 457.148], ["M9", 16.102, 446.482], ["M9", 16.102, 451.815], ["M9", 16.102, 457.148],
+    ["M9", 104.102, 446.482], ["M9", 104.102, 451.815], ["M9", 104.102, 457.148], ["M9", 110.102, 446.482], ["M9", 110.102, 451.815], ["M9", 110.102, 457.148], ["M9", 116.102, 446.482], ["M9", 116.102, 451.815], ["M9", 116.102, 457.148],
+    ["M9", 54.102, 496.482], ["M9", 54.102, 501.815], ["M9", 54.102, 507.148], ["M9", 60.102, 496.482], ["M9", 60.102, 501.815], ["M9", 60.102, 507.148], ["M9", 66.102, 496.482], ["M9", 66.102, 501.815], ["M9", 66.102, 507.148],
+    ["M9", 4.102, 546.482], ["M9", 4.102, 551.815], ["M9", 4.102, 557.148], ["M9", 10.102, 546.482], ["M9", 10.102, 551.815], ["M9", 10.102, 557.148], ["M9", 16.102, 546.482], ["M9", 16.102, 551.815], ["M9", 16.102, 557.148],
+    ["M9", 104.102, 546.482], ["M9", 104.102, 551.815], ["M9", 104.102, 557.148], ["M9", 110.102, 546.482], ["M9", 110.102, 551.815], ["M9", 110.102, 557.148], ["M9", 116.102, 546.482], ["M9", 116.102, 551.815], ["M9", 116.102, 557.148],
+    ["M9", 54.102, 596.482], ["M9", 54.102, 601.815], ["M9", 54.102, 607.148], ["M9", 60.102, 596.482], ["M9", 60.102, 601.815], ["M9", 60.102, 607.148], ["M9", 66.102, 596.482], ["M9", 66.102, 601.815], ["M9", 66.102, 607.148],
+    ["M9", 4.102, 646.482], ["M9", 4.102, 651.815], ["M9", 4.102, 657.148], ["M9", 10.102, 646.482], ["M9", 10.102, 651.815], ["M9", 10.102, 657.148], ["M9", 16.102, 646.482], ["M9", 16.102, 651.815], ["M9", 16.102, 657.148],
+    ["M9", 104.102, 646.482], ["M9", 104.102, 651.815], ["M9", 104.102, 657.148], ["M9", 110.102, 646.482], ["M9", 110.102, 651.815], ["M9", 110.102, 657.148], ["M9", 116.102, 646.482], ["M9", 116.102, 651.815], ["M9", 116.102, 657.148],
+    ["M9", 54.102, 696.482], ["M9", 54.102, 701.815], ["M9", 54.102, 707.148], ["M9", 60.102, 696.482], ["M9", 60.102, 701.815], ["M9", 60.102, 707.148], ["M9", 66.102, 696.482], ["M9", 66.102, 701.815], ["M9", 66.102, 707.148],
+    ["M9", 4.102, 746.482], ["M9", 4.102, 751.815], ["M9", 4.102, 757.148], ["M9", 10.102, 746.482], ["M9", 10.102, 751.815], ["M9", 10.102, 757.148], ["M9", 16.102, 746.482], ["M9", 16.102, 751.815], ["M9", 16.102, 757.148],
+    ["M9", 104.102, 746.482], ["M9", 104.102, 751.815], ["M9", 104.102, 757.148], ["M9", 110.102, 746.482], ["M9", 110.102, 751.815], ["M9", 110.102, 757.148], ["M9", 116.102, 746.482], ["M9", 116.102, 751.815], ["M9", 116.102, 757.148],
+    ["M9", 54.102, 796.482], ["M9", 54.102, 801.815], ["M9", 54.102, 807.148], ["M9", 60.102, 796.482], ["M9", 60.102, 801.815], ["M9", 60.102, 807.148], ["M9", 66.102, 796.482], ["M9", 66.102, 801.815], ["M9", 66.102, 807.148],
+    ["M9", 4.102, 846.482], ["M9", 4.102, 851.815], ["M9", 4.102, 857.148], ["M9", 10.102, 846.482], ["M9", 10.102, 851.815], ["M9", 10.102, 857.148], ["M9", 16.102, 846.482], ["M9", 16.102, 851.815], ["M9", 16.102, 857.148],
+    ["M9", 104.102, 846.482], ["M9", 104.102, 851.815], ["M9", 104.102, 857.148], ["M9", 110.102, 846.482], ["M9", 110.102, 851.815], ["M9", 110.102, 857.148], ["M9", 116.102, 846.482], ["M9", 116.102, 851.815], ["M9", 116.102, 857.148],
+    ["M9", 54.102, 896.482], ["M9", 54.102, 901.815], ["M9", 54.102, 907.148], ["M9", 60.102, 896.482], ["M9", 60.102, 901.815], ["M9", 60.102, 907.148], ["M9", 66.102, 896.482], ["M9", 66.102, 901.815], ["M9", 66.102, 907.148],
+    ["M9", 4.102, 946.482], ["M9", 4.102, 951.815], ["M9", 4.102, 957.148], ["M9", 10.102, 946.482], ["M9", 10.102, 951.815], ["M9", 10.102, 957.148], ["M9", 16.102, 946.482], ["M9", 16.102, 951.815], ["M9", 16.102, 957.148],
+    ["M9", 104.102, 946.482], ["M9", 104.102, 951.815], ["M9", 104.102, 957.148], ["M9", 110.102, 946.482], ["M9", 110.102, 951.815], ["M9", 110.102, 957.148], ["M9", 116.102, 946.482], ["M9", 116.102, 951.815], ["M9", 116.102, 957.148],
+    ["M9", 54.102, 996.482], ["M9", 54.102, 1001.815], ["M9", 54.102, 1007.148], ["M9", 60.102, 996.482], ["M9", 60.102, 1001.815], ["M9", 60.102, 1007.148], ["M9", 66.102, 996.482], ["M9", 66.102, 1001.815], ["M9", 66.102, 1007.148],
+    ["M9", 4.102, 1046.482], ["M9", 4.102, 1051.815], ["M9", 4.102, 1057.148], ["M9", 10.102, 1046.482], ["M9", 10.102, 1051.815], ["M9", 10.102, 1057.148], ["M9", 16.102, 1046.482], ["M9", 16.102, 1051.815], ["M9", 16.102, 1057.148],
+    ["M9", 104.102, 1046.482], ["M9", 104.102, 1051.815], ["M9", 104.102, 1057.148], ["M9", 110.102, 1046.482], ["M9", 110.102, 1051.815], ["M9", 110.102, 1057.148], ["M9", 116.102, 1046.482], ["M9", 116.102, 1051.815], ["M9", 116.102, 1057.148],
+    ["M9", 54.102, 1096.482], ["M9", 54.102, 1101.815], ["M9", 54.102, 1107.148], ["M9", 60.102, 1096.482], ["M9", 60.102, 1101.815], ["M9", 60.102, 1107.148], ["M9", 66.102, 1096.482], ["M9", 66.102, 1101.815], ["M9", 66.102, 1107.148],
+    ["M9", 4.102, 1146.482], ["M9", 4.102, 1151.815], ["M9", 4.102, 1157.148], ["M9", 10.102, 1146.482], ["M9", 10.102, 1151.815], ["M9", 10.102, 1157.148], ["M9", 16.102, 1146.482], ["M9", 16.102, 1151.815], ["M9", 16.102, 1157.148],
+    ["M9", 104.102, 1146.482], ["M9", 104.102, 1151.815], ["M9", 104.102, 1157.148], ["M9", 110.102, 1146.482], ["M9", 110.102, 1151.815], ["M9", 110.102, 1157.148], ["M9", 116.102, 1146.482], ["M9", 116.102, 1151.815], ["M9", 116.102, 1157.148],
+    ["M9", 54.102, 1196.482], ["M9", 54.102, 1201.815], ["M9", 54.102, 1207.148], ["M9", 60.102, 1196.482], ["M9", 60.102, 1201.815], ["M9", 60.102, 1207.148], ["M9", 66.102, 1196.482], ["M9", 66.102, 1201.815], ["M9", 66.102, 1207.148],
+    ["M9", 4.102, 1246.482], ["M9", 4.102, 1251.815], ["M9", 4.102, 1257.148], ["M9", 10.102, 1246.482], ["M9", 10.102, 1251.815], ["M9", 10.102, 1257.148], ["M9", 16.102, 1246.482], ["M9", 16.102, 1251.815], ["M9", 16.102, 1257.148],
+    ["M9", 104.102, 1246.482], ["M9", 104.102, 1251.815], ["M9", 104.102, 1257.148], ["M9", 110.102, 1246.482], ["M9", 110.102, 1251.815], ["M9", 110.102, 1257.148], ["M9", 116.102, 1246.482], ["M9", 116.102, 1251.815], ["M9", 116.102, 1257.148],
+    ["M9", 54.102, 1296.482], ["M9", 54.102, 1301.815], ["M9", 54.102, 1307.148], ["M9", 60.102, 1296.482], ["M9", 60.102, 1301.815], ["M9", 60.102, 1307.148], ["M9", 66.102, 1296.482], ["M9", 66.102, 1301.815], ["M9", 66.102, 1307.148],
+    ["M9", 4.102, 1346.482], ["M9", 4.102, 1351.815], ["M9", 4.102, 1357.148], ["M9", 10.102, 1346.482], ["M9", 10.102, 1351.815], ["M9", 10.102, 1357.148], ["M9", 16.102, 1346.482], ["M9", 16.102, 1351.815], ["M9", 16.102, 1357.148],
+    ["M9", 104.102, 1346.482], ["M9", 104.102, 1351.815], ["M9", 104.102, 1357.148], ["M9", 110.102, 1346.482], ["M9", 110.102, 1351.815], ["M9", 110.102, 1357.148], ["M9", 116.102, 1346.482], ["M9", 116.102, 1351.815], ["M9", 116.102, 1357.148],
+    ["M9", 54.102, 1396.482], ["M9", 54.102, 1401.815], ["M9", 54.102, 1407.148], ["M9", 60.102, 1396.482], ["M9", 60.102, 1401.815], ["M9", 60.102, 1407.148], ["M9", 66.102, 1396.482], ["M9", 66.102, 1401.815], ["M9", 66.102, 1407.148],
+    ["M9", 4.102, 1446.482], ["M9", 4.102, 1451.815], ["M9", 4.102, 1457.148], ["M9", 10.102, 1446.482], ["M9", 10.102, 1451.815], ["M9", 10.102, 1457.148], ["M9", 16.102, 1446.482], ["M9", 16.102, 1451.815], ["M9", 16.102, 1457.148],
+    ["M9", 104.102, 1446.482], ["M9", 104.102, 1451.815], ["M9", 104.102, 1457.148], ["M9", 110.102, 1446.482], ["M9", 110.102, 1451.815], ["M9", 110.102, 1457.148], ["M9", 116.102, 1446.482], ["M9", 116.102, 1451.815], ["M9", 116.102, 1457.148],
+    ["M9", 54.102, 1496.482], ["M9", 54.102, 1501.815], ["M9", 54.102, 1507.148], ["M9", 60.102, 1496.482], ["M9", 60.102, 1501.815], ["M9", 60.102, 1507.148], ["M9", 66.102, 1496.482], ["M9", 66.102, 1501.815], ["M9", 66.102, 1507.148],
 ]
 # bump sources end
 
