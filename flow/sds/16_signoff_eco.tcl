@@ -62,14 +62,37 @@ foreach inst $port_buffers {
 puts "threshold swaps: $setup_swaps for setup, $hold_swaps for hold"
 report_scenes 16_signoff_eco_swaps
 
-# delay cells at the hold ends left, legalized with every other cell locked
+# slew and load limits, and setup ends that no threshold swap mends, get sized cells and buffers from the router's
+# repairs, and hold ends left get delay cells; the new and resized cells are legalized with every other cell locked
 remove_fillers
 global_route -start_incremental
+set masters {}
+foreach inst [$block getInsts] {
+    dict set masters [$inst getName] [[$inst getMaster] getName]
+}
+report_check_types -max_slew -max_capacitance -violators > $build/reports/16_signoff_eco_before_electrical.rpt
+set slew_buffers [buffer_wires_for_slew $setup_target]
+puts "buffers on long wires for slew: [llength $slew_buffers]"
+if {[worst_scene_slack max] < $setup_target} {
+    repair_timing -setup -setup_margin $setup_target -sequence {vt_swap size buffer}
+    report_scenes 16_signoff_eco_setup
+}
 set added [hold_cells_at_ends $hold_target $setup_target $hold_cells $hold_cell_rounds]
 puts "delay cells at hold ends: [llength $added]"
+set changed {}
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {![dict exists $masters $name]} {
+        lappend changed $name
+    } elseif {[dict get $masters $name] ne [[$inst getMaster] getName]
+              && [[$inst getMaster] getWidth] != [[[ord::get_db] findMaster [dict get $masters $name]] getWidth]} {
+        lappend changed $name
+    }
+}
+puts "new and resized cells placed again: [llength $changed]"
 set locked {}
 foreach inst [$block getInsts] {
-    if {[$inst getPlacementStatus] eq "PLACED" && [$inst getName] ni $added} {
+    if {[$inst getPlacementStatus] eq "PLACED" && [$inst getName] ni $changed} {
         $inst setPlacementStatus LOCKED
         lappend locked $inst
     }
@@ -78,7 +101,7 @@ detailed_placement
 foreach inst $locked {
     $inst setPlacementStatus PLACED
 }
-foreach name $added {
+foreach name $changed {
     foreach iterm [[$block findInst $name] getITerms] {
         set net [$iterm getNet]
         if {$net ne "NULL" && [$net getSigType] eq "SIGNAL" && [$net getWire] ne "NULL"} {
@@ -93,6 +116,7 @@ detailed_route \
     -top_routing_layer $max_routing_layer \
     -verbose 1
 report_scenes 16_signoff_eco
+report_check_types -max_slew -max_capacitance -violators > $build/reports/16_signoff_eco_electrical.rpt
 
 # fill as in the fill stage
 set fill_cells {}
@@ -107,7 +131,7 @@ check_placement -verbose
 
 set changes [open $build/reports/16_signoff_eco_changes.rpt w]
 puts $changes "# threshold swaps and delay cells of the sign-off view ECO (setup target $setup_target ps, hold target $hold_target ps)"
-puts $changes "# $setup_swaps swaps for setup, $hold_swaps swaps for hold, [llength $added] delay cells"
+puts $changes "# $setup_swaps swaps for setup, $hold_swaps swaps for hold, [llength $added] delay cells, [llength $changed] new or resized cells in all"
 foreach line $threshold_log {
     puts $changes $line
 }

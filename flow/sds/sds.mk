@@ -94,8 +94,9 @@ $(TOP)/eco_view.stamp: $(TOP)/16_fill.def $(TOP_TILE_VIEWS) FORCE
 
 $(TOP_ECO_VIEW_FILES) &: $(TOP)/eco_view.stamp
 	@echo "sign-off timing view: sds 16_fill"
-	@signoff run signoff/sds.toml --only slack -j 6 -D layout=16_fill --out $(TOP_ECO_VIEW) > $(TOP)/logs/eco_view.log 2>&1; \
-	    status=$$?; if [ $$status -gt 1 ]; then tail -20 $(TOP)/logs/eco_view.log; exit 1; fi
+	@status=0; signoff run signoff/sds.toml --only slack -j 6 -D layout=16_fill --out $(TOP_ECO_VIEW) \
+	    > $(TOP)/logs/eco_view.log 2>&1 || status=$$?; \
+	    if [ $$status -gt 1 ]; then tail -20 $(TOP)/logs/eco_view.log; exit 1; fi
 	@tail -3 $(TOP)/logs/eco_view.log
 	@for file in $(TOP_ECO_VIEW_FILES); do \
 	    [ -s $$file ] || { echo "sign-off's timing view has no $$file"; exit 1; }; \

@@ -185,7 +185,8 @@ proc hold_cells_at_ends {target setup_target cells rounds} {
                     -net_name hold_eco_net -location [list [expr {double($x) / $units}] [expr {double($y) / $units}]]]
                 set after [worst_pin_slack $pin min]
                 set setup_after [worst_pin_slack $pin max]
-                if {$after > $before && $setup_after >= min($setup_target, $setup_before)} {
+                set slew [get_property [get_pins $pin] slew_max]
+                if {$after > $before && $setup_after >= min($setup_target, $setup_before) && $slew < 250.0} {
                     lappend added [get_full_name $buffer]
                     lappend threshold_log [format "hold %s %s end %s %.1f -> %.1f ps (setup %.1f -> %.1f ps)" \
                         [get_full_name $buffer] $cell $pin $before $after $setup_before $setup_after]
@@ -203,6 +204,65 @@ proc hold_cells_at_ends {target setup_target cells rounds} {
         if {!$gained} {
             break
         }
+    }
+    return $added
+}
+
+# pins over their slew limit, from the timer's report: {pin limit slew}
+proc slew_violations {} {
+    with_output_to_variable text {report_check_types -max_slew -violators}
+    set found {}
+    foreach line [split $text \n] {
+        if {[regexp {^(\S+)\s+([-0-9.]+)\s+([-0-9.]+)\s+([-0-9.]+) \(VIOLATED\)} $line -> pin limit slew slack]} {
+            if {[llength [get_pins -quiet $pin]] && $pin ni [lmap item $found {lindex $item 0}]} {
+                lappend found [list $pin $limit $slew]
+            }
+        }
+    }
+    return $found
+}
+
+# A pin over its slew limit sits at the end of a long wire, where a larger driver helps little and moves the wire:
+# a buffer of the driver's flavour goes midway between driver and pin, kept if the setup slack at the pin's cell stays over its target or
+# where it stood; returns the new instances
+proc buffer_wires_for_slew {setup_target} {
+    global threshold_log
+    set block [ord::get_db_block]
+    set added {}
+    foreach item [slew_violations] {
+        lassign $item pin limit slew
+        set net [get_nets -of_objects [get_pins $pin]]
+        set driver [get_pins -quiet -of_objects $net -filter "direction == output"]
+        if {[llength $driver] != 1} {
+            continue
+        }
+        set source [$block findInst [get_full_name [get_property $driver instance]]]
+        set sink [$block findInst [get_full_name [get_property [get_pins $pin] instance]]]
+        if {$source eq "NULL" || $sink eq "NULL"} {
+            continue
+        }
+        regexp {_(R|L|SL)$} [[$source getMaster] getName] -> flavour
+        if {![info exists flavour]} {
+            set flavour R
+        }
+        lassign [$source getLocation] x1 y1
+        lassign [$sink getLocation] x2 y2
+        set units [$block getDbUnitsPerMicron]
+        set middle [list [expr {($x1 + $x2) / 2.0 / $units}] [expr {($y1 + $y2) / 2.0 / $units}]]
+        set setup_before [instance_slack [$sink getName] max]
+        set buffer [insert_buffer -buffer_cell BUFx4f_ASAP7_75t_$flavour -load_pins [get_pins $pin] \
+            -buffer_name slew_eco -net_name slew_eco_net -location $middle]
+        set name [get_full_name $buffer]
+        if {$name eq "" || [llength [get_cells -quiet $name]] != 1} {
+            error "slew buffer before $pin has no name of its own: '$name'"
+        }
+        if {[instance_slack [$sink getName] max] >= min($setup_target, $setup_before)} {
+            lappend added $name
+            lappend threshold_log [format "slew %s BUFx4f_ASAP7_75t_%s at %.1f %.1f before %s %.1f ps" $name $flavour {*}$middle $pin $slew]
+        } else {
+            remove_buffers [get_cells $name]
+        }
+        unset flavour
     }
     return $added
 }
