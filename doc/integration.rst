@@ -65,7 +65,7 @@ views, and every FIFO timing figure is an estimate until then.
 Placement against the array and the buffer
 ------------------------------------------
 
-The strip is 120.204 by 1,517.670 um. Coordinates below are measured from its
+The strip is 120.204 by 1,503.630 um. Coordinates below are measured from its
 south-west corner, with north at the top.
 
 .. list-table::
@@ -76,19 +76,19 @@ south-west corner, with north at the top.
      - Array side (east)
      - Buffer side (west)
    * - top logic block
-     - 1,424.336 to 1,514.430
-     - ``wl_*`` at 1,426.3 to 1,512.4
+     - 1,412.528 to 1,502.550
+     - ``wl_*`` at 1,414.6 to 1,500.5
      -
    * - macro field
-     - 750.336 to 1,422.336
+     - 736.512 to 1,410.528
      -
      -
    * - tile k (k = 0 to 7)
-     - 657.024 - 93.12k to 740.184 - 93.12k
+     - 644.928 - 91.392k to 726.468 - 91.392k
      - rows 32k to 32k+31 in order, row 0 north
      - bank k's ``ub_*``
 
-The tiles are 110.16 by 83.16 um at x = 4.992 um, with channels of 9.96 um
+The tiles are 110.16 by 81.54 um at x = 4.992 um, with channels of 9.852 um
 between them. Tile 0 is at the north end of the tile field and tile 7 at
 its south end. All ports other than ``ub_*``, ``row_*`` and ``wl_*`` are on
 the north edge.
@@ -100,7 +100,7 @@ this order: the row's ``row_data`` bits from the least significant, then its
 ``row_valid``, then its ``row_swap``. Rows follow each other in order, row 0
 first. For row r these are ``row_data[16r]`` to ``row_data[16r+15]``,
 ``row_valid[r]`` and ``row_swap[r]``. The 576 pins of a tile are spread
-evenly over the tile's 81 um core on the M4 track grid, about 0.14 um apart,
+evenly over the tile's 79.4 um core on the M4 track grid, about 0.14 um apart,
 so one row takes about 2.5 um.
 
 .. list-table:: Row pins of tile k
@@ -109,9 +109,9 @@ so one row takes about 2.5 um.
    * - Pin
      - y (um)
    * - first, ``row_data[512k]``
-     - 739.020 - 93.12k
+     - 725.340 - 91.392k
    * - last, ``row_swap[32k+31]``
-     - 658.188 - 93.12k
+     - 646.092 - 91.392k
 
 The west edge holds ``ub_req[k]``, ``ub_addr[14k]`` to ``ub_addr[14k+13]``
 and ``ub_rdata[512k]`` to ``ub_rdata[512k+511]`` over the same span, in that
@@ -127,11 +127,11 @@ Array geometry
 
 The array's row pitch and the position of its top edge are not given, and
 this is an open point for the chip. The rows leave the block between
-y = 6.3 and 739.0 um, in eight groups of 32 at a pitch of about 2.5 um with a
-gap of 12.3 um between groups (2.87 um a row on average). ``wl_*`` leaves
-the top logic block about 687 um north of row 0's first pin. If the array's
+y = 6.3 and 725.3 um, in eight groups of 32 at a pitch of about 2.5 um with a
+gap of 12.1 um between groups (2.82 um a row on average). ``wl_*`` leaves
+the top logic block about 689 um north of row 0's first pin. If the array's
 row inputs face their ports, its top edge and the start of the loader lie
-near y = 740 um, and the 1,027 weight-load wires must run about 690 um south
+near y = 726 um, and the 1,027 weight-load wires must run about 690 um south
 outside the block within the 500 ps budget. The Design review (finding O3) took the
 loader to start at the strip's north end, which holds only if the array
 reaches that far north of its row 0. An array whose row pitch differs from
@@ -430,20 +430,6 @@ tile, which passes its whole sign-off run. The top is not signed off.
    * - Item
      - Figure
      - Effect on integration
-   * - Setup at SS on input ports into the top's registers (``dma_data``
-       into the skid registers, ``dma_valid`` into the skid clock gates,
-       ``instr_data``)
-     - -6.9 ps (``func``), -8.3 ps (``capture``), -13.9 ps (``bist``),
-       320, 400 and 10 endpoints
-     - the DMA and instruction inputs need their data that much earlier
-       than the 550 ps and 500 ps budgets allow
-   * - Setup at SS on ``wl_data`` outputs
-     - -8.1 ps, 4 of 5,825 endpoints
-     - the weight-load bus leaves that much later than its 500 ps budget
-       allows
-   * - Hold at FF on ``dma_data`` inputs into the skid registers
-     - -1.6 ps, 9 to 12 endpoints in ``func``, ``capture`` and ``shift``
-     - the DMA inputs must hold 1.6 ps past the mean clock arrival
    * - Port registers of both levels against their common mean (885.6 ps
        at SS), from the project's flat timing
      - 66.7 ps at SS and 54.5 ps at FF, against 30 ps
@@ -456,12 +442,9 @@ tile, which passes its whole sign-off run. The top is not signed off.
        levels as the reference, 36 ps before sign-off's reference register
        of the top, and give no credit for a shared clock path
    * - Size
-     - 284,813 routed cells and 16 macros (313,195 instances with taps) against about
-       224,000
+     - 285,603 routed cells and 16 macros (313,584 instances with taps)
+       against about 224,000
      - none at the ports, more leakage than planned
-   * - Tile utilization
-     - 56.6% against 58%
-     - none
    * - FIFO macros
      - the kit's ``fakeram7_256x256``, typical timing only, derated 10%,
        no layout
@@ -475,9 +458,9 @@ tile, which passes its whole sign-off run. The top is not signed off.
        row 0's height
      - open point for the chip (see `Array geometry`_)
 
-The top's setup and hold misses come from the top's register tree, which
-reaches its registers about 0.9 ns after the root at SS, and from port
-budgets that share no clock path with their reference register, so that
-the 5% derates take about 90 ps of every port path's window. The flow also
-extracts the clock trunk up to 40 ps faster than sign-off. The run record
-"Port budgets on extracted wires" gives the paths and what was tried.
+The port paths into and out of the top's own registers meet their budgets
+with a few ps to spare (run record "Sign-off view ECO"). Their windows are
+narrow because the top's register tree reaches its registers about 0.9 ns
+after the root at SS, and a port budget shares no clock path with its
+reference register, so the 5% derates take about 90 ps of every port
+path's window.

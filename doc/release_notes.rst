@@ -1,6 +1,24 @@
 Release notes
 =============
 
+After release 1.0
+-----------------
+
+The changes below follow release 1.0 on main. No release has been named on
+them, and the sign-off command's release bars were not run on them.
+
+- A last ECO stage on the top times the filled layout on sign-off's own
+  parasitics and reference registers, and mends what sign-off would fail
+  there: threshold swaps, buffers midway along long wires over their slew
+  limit, sized cells and buffers from the router's setup repair, and delay
+  cells at hold ends. The top's port paths now meet their budgets.
+- The tile has 294 rows (110.16 by 81.54 um) and routes at 57.4%, within
+  1 point of the specification's 58%. The strip is 120.204 by 1,503.630 um.
+- The tile's flow repairs slew and load on the scan-enable fanout, which
+  its constraints hold constant and its timer had passed over.
+- The committed tile views and the sign-off configuration's bump sources
+  follow the new outline.
+
 Release 1.0
 -----------
 

@@ -14,8 +14,8 @@ What is seen at the ports and registers is given in the Interface
 specification. This document describes how the block is built to meet it.
 
 The RTL is frozen at commit 322575b. A later RTL change needs a reason from
-a report, a review or a failing test. At the freeze the outline is
-120.204 x 1,517.670 um, with each tile at 57.5% utilization after routing.
+a report, a review or a failing test. The outline is 120.204 x 1,503.630 um,
+with each tile at 57.4% utilization after routing.
 
 .. list-table:: Targets
    :header-rows: 1
@@ -503,7 +503,7 @@ the TAP's IDCODE and checks BYPASS.
 Floorplan
 ---------
 
-The die is a strip of 120.204 by 1,517.670 um (12.6:1) between the unified
+The die is a strip of 120.204 by 1,503.630 um (12.5:1) between the unified
 buffer on the west and the array on the east. From north to south it holds
 the top logic block, the macro field and tiles 0 to 7. The FIFO and the top
 logic are at the north end, which is the array's corner end, and ``wl_*``
@@ -523,29 +523,29 @@ Heights below are measured from the south edge.
      - Height (um)
      - Derivation
    * - margin
-     - 1,516.590 to 1,517.670
+     - 1,502.550 to 1,503.630
      - 1.080
      - core margin, with the die height rounded up to whole rows of 0.27 um
    * - top logic block
-     - 1,426.352 to 1,516.590
-     - 90.238
+     - 1,412.528 to 1,502.550
+     - 90.022
      - 90 um, estimate, with the rounding of the row above
    * - gap
-     - 1,424.352 to 1,426.352
+     - 1,410.528 to 1,412.528
      - 2.000
      -
    * - macro field
-     - 750.336 to 1,424.352
+     - 736.512 to 1,410.528
      - 674.016
      - 8 macro rows of 84 um, 0.288 um apart
    * - gap
-     - 740.184 to 750.336
-     - 10.152
+     - 726.468 to 736.512
+     - 10.044
      - 10 um, rounded up to the 0.192 um grid
    * - tile field
-     - 5.184 to 740.184
-     - 735.000
-     - 8 x 83.16 + 7 x 9.96
+     - 5.184 to 726.468
+     - 721.284
+     - 8 x 81.54 + 7 x 9.852
    * - margin
      - 0 to 5.184
      - 5.184
@@ -555,8 +555,8 @@ Heights below are measured from the south edge.
 The width is the tile's 110.16 um plus two 5 um bands, 120.16 um, rounded up
 to 2,226 sites of 0.054 um. The tiles stand at x = 4.992 um, half the
 remainder rounded down to the 0.048 um grid, so the west band is 4.992 um and
-the east band 5.052 um. The tile pitch is 83.16 + 10 = 93.16 um rounded down
-to the 0.192 um grid, 93.12 um, which leaves channels of 9.96 um, within the
+the east band 5.052 um. The tile pitch is 81.54 + 10 = 91.54 um rounded down
+to the 0.192 um grid, 91.392 um, which leaves channels of 9.852 um, within the
 specification's 10 um.
 
 .. list-table:: Tile positions (x = 4.992 um, orientation R0)
@@ -566,38 +566,37 @@ specification's 10 um.
      - y (um)
      - Rows
    * - 0
-     - 657.024 to 740.184
+     - 644.928 to 726.468
      - 0 to 31
    * - 1
-     - 563.904 to 647.064
+     - 553.536 to 635.076
      - 32 to 63
    * - 2
-     - 470.784 to 553.944
+     - 462.144 to 543.684
      - 64 to 95
    * - 3
-     - 377.664 to 460.824
+     - 370.752 to 452.292
      - 96 to 127
    * - 4
-     - 284.544 to 367.704
+     - 279.360 to 360.900
      - 128 to 159
    * - 5
-     - 191.424 to 274.584
+     - 187.968 to 269.508
      - 160 to 191
    * - 6
-     - 98.304 to 181.464
+     - 96.576 to 178.116
      - 192 to 223
    * - 7
-     - 5.184 to 88.344
+     - 5.184 to 86.724
      - 224 to 255
 
 The first estimate of 120 by 1,420 um assumed a tile 71 um tall. The tile's
-height derived from its first synthesis and placement is 83.16 um, which
-adds 8 x 12.16 = 97 um to the strip.
+height as routed is 81.54 um, which adds 8 x 10.54 = 84 um to the strip.
 
 Tile size
 ~~~~~~~~~
 
-The tile is 110.16 by 83.16 um. Its width is the strip less the two bands,
+The tile is 110.16 by 81.54 um. Its width is the strip less the two bands,
 about 110 um. The core is 2,000 sites of 0.054 um (108.0 um) inside a
 1.08 um ring that keeps cells clear of the edge pins, so the die is
 108.0 + 2 x 1.08 = 110.16 um wide. The height follows from the cell area at
@@ -617,21 +616,32 @@ the specification's 58% after routing.
      - +14.0
    * - port buffers, scan-enable tree and timing repair
      - +152
-   * - 1,204 taps and end caps
-     - +35.1
-   * - placed, 53.9% of the 8,748 um2 core
-     - 4,716.6
-   * - reserve for the clock tree, hold buffers and repair, 4% of the core
-     - +350
-   * - routed, estimate
-     - about 5,067
+   * - 1,180 taps and end caps
+     - +34.4
+   * - placed, 55.0% of the 8,573.0 um2 core
+     - 4,715.4
+   * - reserve for the clock tree, hold buffers and repair, 2.7% of the core
+     - +231
+   * - placed with the reserve, 57.7% of the core
+     - about 4,947
+   * - routed, 57.4% of the core
+     - 4,921.6
 
-The core height is 5,067 / 0.58 / 108 = 80.9 um, rounded up to 300 rows of
-0.27 um (81.0 um). With the ring the die is 83.16 um tall. The core is then
-108.0 x 81.0 = 8,748 um2, 57.9% full with the reserve. The earlier estimate
-of 110 by 71 um left out the scan swap, the port buffers and the taps. The
-skew flops toggle every cycle in these 9,161 um2, and clock load, hold on the
-shift registers and IR drop all meet there.
+The tile was first sized at 300 rows of 0.27 um with a reserve of 4 points,
+and it routed at 56.6% because routing added only 2.7 points to its 53.9% at
+placement. With 294 rows the tile routes at 57.4%, within 1 point of the
+specification's 58%. A tile of
+292 rows reached 58.0% but left five router violations at the top, where
+tile 4's south pins meet the top's M5 grid. The flow's placement check now
+reserves 2.7 points, the growth from placement to routing measured at 300
+rows (2.4 at 294).
+
+The core is 294 x 0.27 = 79.38 um tall, and with the ring the die is
+79.38 + 2 x 1.08 = 81.54 um tall. The core is then 108.0 x 79.38 =
+8,573.0 um2. The earlier estimate of 110 by 71 um left out the scan swap,
+the port buffers and the taps. The skew flops toggle every cycle in these
+8,982 um2, and clock load, hold on the shift registers and IR drop all meet
+there.
 
 Macro field
 ~~~~~~~~~~~
@@ -642,7 +652,7 @@ column (x = 1.080 um) is mirrored so that both pin edges face a centre channel
 of 120.204 - 2 x 33.25 - 2 x 1.08 = 51.544 um, which holds the group select,
 the read and write pipelines, the hold buffers at the macro inputs and the
 clock trunk buffers. The east column stands at x = 85.874 um. Macro row r
-(r = 0 to 7, row 0 to the north) is at y = 750.336 + 84.288(7 - r) um, and group
+(r = 0 to 7, row 0 to the north) is at y = 736.512 + 84.288(7 - r) um, and group
 g takes rows 2g and 2g+1, so group 0 is nearest the top logic. Macros m = 0
 and 2 of each group are in the west column and m = 1 and 3 in the east
 column, which keeps bits 255:0 of every DMA half line west of the channel and
@@ -668,11 +678,11 @@ can serve as its port's buffer.
    * - ``ub_*`` of bank k
      - west, opposite tile k
      - 527
-     - 51 um of the tile core's 81 um at two M4 tracks (96 nm) a pin
+     - 51 um of the tile core's 79.4 um at two M4 tracks (96 nm) a pin
    * - ``row_*`` of rows 32k to 32k+31
      - east, opposite tile k, row order, row 0 north
      - 576
-     - 55 um of 81 um at two M4 tracks a pin
+     - 55 um of 79.4 um at two M4 tracks a pin
    * - ``wl_*``
      - east edge of the top logic block, towards the loader
      - 1,027
@@ -802,7 +812,7 @@ uses. The drops of the two levels add, so the limit is shared out.
 
 The top's share was planned for tiles at 1.5 to 1.9 W/mm2. The tile's own
 estimate is higher, about 42 mW a tile at TT with an input activity of 0.2
-after a trial clock tree, or 4.6 W/mm2 over its 9,161 um2. At that density the
+after a trial clock tree, or 4.6 W/mm2 over the 9,161 um2 of the 300-row tile. At that density the
 5,000 um2 served by one VDD bump draws about 23 mW, or 33 mA at 0.7 V, so for
 14 mV the mesh from a bump to the farthest point it serves must be at most
 about 0.4 ohm effective. The top grid has five M9 fingers of 2 by 46 um under
@@ -962,7 +972,7 @@ Size
 ----
 
 The tables count instances by origin, taken from the routed netlists and
-DEFs by ``scripts/placed_breakdown.tcl``, at the final layouts (run record "Port budgets on extracted wires"). Nothing is padded and no function is cut
+DEFs by ``scripts/placed_breakdown.tcl``, at the final layouts (run record "Sign-off view ECO"). Nothing is padded and no function is cut
 to meet the specification's size. ``INSTR_QUEUE_DEPTH`` is 8, the least of
 its range. Each queue entry holds 46 bits and costs about 160 synthesized
 cells, so every larger depth moves the total further from 224,000.
@@ -976,10 +986,10 @@ cells, so every larger depth moves the total further from 224,000.
      - Top, placed
      - Top, routed
    * - synthesized logic, registers swapped for scan flops
-     - 23,127
-     - 23,127
-     - 16,736
-     - 16,751
+     - 23,116
+     - 23,115
+     - 16,831
+     - 17,079
    * - lockup latches
      - 64
      - 64
@@ -988,43 +998,43 @@ cells, so every larger depth moves the total further from 224,000.
    * - port buffers
      - 1,319
      - 1,319
-     - 10,482
-     - 10,482
+     - 10,470
+     - 10,470
    * - scan-enable buffers
      - 1
      - 1
      - 1
      - 1
    * - setup, slew and load repair
-     - 741
-     - 740
-     - 28,407
-     - 24,617
+     - 751
+     - 756
+     - 28,518
+     - 26,093
    * - clock tree
      - 0
-     - 253
+     - 263
      - 0
-     - 443
+     - 393
    * - hold repair
      - 0
-     - 2,604
+     - 2,072
      - 0
-     - 7,623
+     - 10,815
    * - cells
-     - 25,252
-     - 28,108
-     - 55,658
-     - 59,949
+     - 25,251
+     - 27,590
+     - 55,852
+     - 64,883
    * - macros
      -
      -
      - 16
      - 16
    * - taps and end caps
-     - 1,204
-     - 1,204
-     - 18,734
-     - 18,734
+     - 1,180
+     - 1,180
+     - 18,525
+     - 18,525
 
 Synthesis gives the tile 23,268 cells (10,243 registers, 1 clock gate) and
 the top 16,734 (5,072 registers, 19 clock gates). Of the tile's registers the
@@ -1032,29 +1042,32 @@ skew holds 8,514 (7,936 delay stages, 512 row output registers and 66 in the
 valid and swap lines), and the conversion, input register, command queue and
 bank reader hold 1,720.
 
-The routed block holds 8 x 28,108 + 59,949 + 16 = 284,829 cells and macros,
-or 313,195 instances with the 28,366 taps. This is the planned size from the
-closure pass on, in place of the first plan's 240,000 placed. It is 27% over
+The routed block holds 8 x 27,590 + 64,883 + 16 = 285,619 cells and macros,
+or 313,584 instances with the 27,965 taps. This is the planned size from the
+closure pass on, in place of the first plan's 240,000 placed. It is 28% over
 the specification's estimate of about 224,000 (40% with taps). The excess is
 in three places:
 
 - The top's wires. The strip is 1.5 mm long, and the bank, row, FIFO and
-  ``wl_*`` buses cross it, so the top holds 10,482 port buffers (every bank
-  and row bit has a buffer in the band level with its tile pin) and 24,617
+  ``wl_*`` buses cross it, so the top holds 10,470 port buffers (every bank
+  and row bit has a buffer in the band level with its tile pin) and 26,093
   repeaters and sized buffers, against the plan's 10,600 port buffers and
   repeaters together.
-- Hold repair, 20,832 delay cells in the tiles and 7,623 in the top. Sign-off
+- Hold repair, 16,576 delay cells in the tiles and 10,815 in the top. Sign-off
   credits no common clock path at a tile's edge or at a port budget's
   reference register, and the tree reaches the registers 0.54 ns after the
   root at FF, so every path from an input port or across a tile edge loses
   about 10% of that, 54 ps, plus the 8 ps uncertainty. In the closure pass's top, 2,267 of
   the delay cells pad the DMA inputs into the skid registers and 2,200 the
   tiles' row outputs on their way to the row ports. In each tile most of the
-  2,604 pad the bank inputs and the short shift paths between skew flops. The
+  2,072 pad the bank inputs and the short shift paths between skew flops. The
   closure pass raised the tile's input hold budgets from the measured margins
   (see `Tile port budgets`_), which took 870 delay cells out of each tile.
+  The top's count moves by some thousands from one routed layout to the
+  next (7,623 on the tile of 300 rows).
 - Taps. ASAP7 needs a tap every 25 um in every row, and the top's bands,
-  channels and macro field have 5,621 rows, so the top holds 18,734 taps.
+  channels and macro field are made of many short rows, so the top holds
+  18,525 taps.
 
 The top's row-output padding stays in the top rather than in the tiles.
 The hold loss at a row port depends on the top's insertion delay and on the

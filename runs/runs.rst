@@ -354,7 +354,7 @@ with the routed, extracted layout (hold at FF). Synthesis rows give no timing, b
      - 0
      - 4,913.8
      - Port budgets on extracted wires
-   * - port reference, run F, top sign-off (final)
+   * - port reference, run F, top sign-off
      - 0c31cb9
      - ``make signoff`` from a clean checkout, whole run, SIGNOFF OPEN
        (slack, every miss in signoff/pending), recorded
@@ -365,5 +365,69 @@ with the routed, extracted layout (hold at FF). Synthesis rows give no timing, b
      - 0
      -
      - Port budgets on extracted wires
+   * - sign-off view check
+     - 0c31cb9
+     - routed top of run F read by the router on sign-off's SPEF and
+       reference registers, against sign-off's own figures
+     - -13.9
+     - -96
+     - -1.6
+     - 0
+     - 0
+     -
+     - Sign-off view ECO
+   * - sign-off view ECO, trial
+     - 0c31cb9
+     - the ECO stage run by hand on run F's filled layout, 305 threshold
+       swaps and 26 delay cells, ``--only slack,electrical``
+     - +2.9
+     - 0
+     - +1.6
+     - 0
+     - 0
+     -
+     - Sign-off view ECO
+   * - sign-off view ECO, flow
+     - e68bc39
+     - ``make top-gds`` on the working tree's stages, ``--only
+       slack,electrical,placement,routing``, all pass
+     - +2.9
+     - 0
+     - +1.6
+     - 0
+     - 0
+     -
+     - Sign-off view ECO
+   * - tile of 296 rows
+     - e68bc39
+     - tile routed at 56.9%, flow figures; top not built
+     - +36.8
+     - 0
+     - +7.3
+     - 0
+     - 0
+     -
+     - Tile of 294 rows
+   * - tile of 294 rows
+     - e68bc39
+     - tile routed at 57.4%, flow figures
+     - +35.7
+     - 0
+     - +6.9
+     - 0
+     - 0
+     -
+     - Tile of 294 rows
+   * - top on the tile of 294 rows
+     - e68bc39
+     - routed, ECO stage of 2 swaps, ``--only
+       slack,electrical,placement,routing``, all pass
+     - +5.1
+     - 0
+     - +5.4
+     - 0
+     - 0
+     -
+     - Tile of 294 rows
 The tile's area is its placed cell area in a core of 8,748 um2. The top's is
 the placed area of its cells, macros and tiles, 70% of its core.
