@@ -135,8 +135,8 @@ mode = "func"
 # power-grid stage (flow/sds/5_pdn.tcl) writes; make bump-sources checks the copy, scripts/bump_sources.py write renews it
 # bump sources begin
 sources.VDD = [
-    ["M9", 4.102, -3.518], ["M9", 4.102, 1.815], ["M9", 4.102, 7.148], ["M9", 10.102, -3.518], ["M9", 10.102, 1.815], ["M9", 10.102, 7.148], ["M9", 16.102, -3.518], ["M9", 16.102, 1.815], ["M9", 16.102, 7.148],
-    ["M9", 104.102, -3.518], ["M9", 104.102, 1.815], ["M9", 104.102, 7.148], ["M9", 110.102, -3.518], ["M9", 110.102, 1.815], ["M9", 110.102, 7.148], ["M9", 116.102, -3.518], ["M9", 116.102, 1.815], ["M9", 116.102, 7.148],
+    ["M9", 4.102, 1.815], ["M9", 4.102, 7.148], ["M9", 10.102, 1.815], ["M9", 10.102, 7.148], ["M9", 16.102, 1.815], ["M9", 16.102, 7.148],
+    ["M9", 104.102, 1.815], ["M9", 104.102, 7.148], ["M9", 110.102, 1.815], ["M9", 110.102, 7.148], ["M9", 116.102, 1.815], ["M9", 116.102, 7.148],
     ["M9", 54.102, 46.482], ["M9", 54.102, 51.815], ["M9", 54.102, 57.148], ["M9", 60.102, 46.482], ["M9", 60.102, 51.815], ["M9", 60.102, 57.148], ["M9", 66.102, 46.482], ["M9", 66.102, 51.815], ["M9", 66.102, 57.148],
     ["M9", 4.102, 96.482], ["M9", 4.102, 101.815], ["M9", 4.102, 107.148], ["M9", 10.102, 96.482], ["M9", 10.102, 101.815], ["M9", 10.102, 107.148], ["M9", 16.102, 96.482], ["M9", 16.102, 101.815], ["M9", 16.102, 107.148],
     ["M9", 104.102, 96.482], ["M9", 104.102, 101.815], ["M9", 104.102, 107.148], ["M9", 110.102, 96.482], ["M9", 110.102, 101.815], ["M9", 110.102, 107.148], ["M9", 116.102, 96.482], ["M9", 116.102, 101.815], ["M9", 116.102, 107.148],
@@ -180,11 +180,11 @@ sources.VDD = [
     ["M9", 4.102, 1396.482], ["M9", 4.102, 1401.815], ["M9", 4.102, 1407.148], ["M9", 10.102, 1396.482], ["M9", 10.102, 1401.815], ["M9", 10.102, 1407.148], ["M9", 16.102, 1396.482], ["M9", 16.102, 1401.815], ["M9", 16.102, 1407.148],
     ["M9", 104.102, 1396.482], ["M9", 104.102, 1401.815], ["M9", 104.102, 1407.148], ["M9", 110.102, 1396.482], ["M9", 110.102, 1401.815], ["M9", 110.102, 1407.148], ["M9", 116.102, 1396.482], ["M9", 116.102, 1401.815], ["M9", 116.102, 1407.148],
     ["M9", 54.102, 1446.482], ["M9", 54.102, 1451.815], ["M9", 54.102, 1457.148], ["M9", 60.102, 1446.482], ["M9", 60.102, 1451.815], ["M9", 60.102, 1457.148], ["M9", 66.102, 1446.482], ["M9", 66.102, 1451.815], ["M9", 66.102, 1457.148],
-    ["M9", 4.102, 1496.482], ["M9", 4.102, 1501.815], ["M9", 4.102, 1507.148], ["M9", 10.102, 1496.482], ["M9", 10.102, 1501.815], ["M9", 10.102, 1507.148], ["M9", 16.102, 1496.482], ["M9", 16.102, 1501.815], ["M9", 16.102, 1507.148],
-    ["M9", 104.102, 1496.482], ["M9", 104.102, 1501.815], ["M9", 104.102, 1507.148], ["M9", 110.102, 1496.482], ["M9", 110.102, 1501.815], ["M9", 110.102, 1507.148], ["M9", 116.102, 1496.482], ["M9", 116.102, 1501.815], ["M9", 116.102, 1507.148],
+    ["M9", 4.102, 1496.482], ["M9", 4.102, 1501.815], ["M9", 10.102, 1496.482], ["M9", 10.102, 1501.815], ["M9", 16.102, 1496.482], ["M9", 16.102, 1501.815],
+    ["M9", 104.102, 1496.482], ["M9", 104.102, 1501.815], ["M9", 110.102, 1496.482], ["M9", 110.102, 1501.815], ["M9", 116.102, 1496.482], ["M9", 116.102, 1501.815],
 ]
 sources.VSS = [
-    ["M9", 54.102, -3.518], ["M9", 54.102, 1.815], ["M9", 54.102, 7.148], ["M9", 60.102, -3.518], ["M9", 60.102, 1.815], ["M9", 60.102, 7.148], ["M9", 66.102, -3.518], ["M9", 66.102, 1.815], ["M9", 66.102, 7.148],
+    ["M9", 54.102, 1.815], ["M9", 54.102, 7.148], ["M9", 60.102, 1.815], ["M9", 60.102, 7.148], ["M9", 66.102, 1.815], ["M9", 66.102, 7.148],
     ["M9", 4.102, 46.482], ["M9", 4.102, 51.815], ["M9", 4.102, 57.148], ["M9", 10.102, 46.482], ["M9", 10.102, 51.815], ["M9", 10.102, 57.148], ["M9", 16.102, 46.482], ["M9", 16.102, 51.815], ["M9", 16.102, 57.148],
     ["M9", 104.102, 46.482], ["M9", 104.102, 51.815], ["M9", 104.102, 57.148], ["M9", 110.102, 46.482], ["M9", 110.102, 51.815], ["M9", 110.102, 57.148], ["M9", 116.102, 46.482], ["M9", 116.102, 51.815], ["M9", 116.102, 57.148],
     ["M9", 54.102, 96.482], ["M9", 54.102, 101.815], ["M9", 54.102, 107.148], ["M9", 60.102, 96.482], ["M9", 60.102, 101.815], ["M9", 60.102, 107.148], ["M9", 66.102, 96.482], ["M9", 66.102, 101.815], ["M9", 66.102, 107.148],
@@ -229,7 +229,7 @@ sources.VSS = [
     ["M9", 54.102, 1396.482], ["M9", 54.102, 1401.815], ["M9", 54.102, 1407.148], ["M9", 60.102, 1396.482], ["M9", 60.102, 1401.815], ["M9", 60.102, 1407.148], ["M9", 66.102, 1396.482], ["M9", 66.102, 1401.815], ["M9", 66.102, 1407.148],
     ["M9", 4.102, 1446.482], ["M9", 4.102, 1451.815], ["M9", 4.102, 1457.148], ["M9", 10.102, 1446.482], ["M9", 10.102, 1451.815], ["M9", 10.102, 1457.148], ["M9", 16.102, 1446.482], ["M9", 16.102, 1451.815], ["M9", 16.102, 1457.148],
     ["M9", 104.102, 1446.482], ["M9", 104.102, 1451.815], ["M9", 104.102, 1457.148], ["M9", 110.102, 1446.482], ["M9", 110.102, 1451.815], ["M9", 110.102, 1457.148], ["M9", 116.102, 1446.482], ["M9", 116.102, 1451.815], ["M9", 116.102, 1457.148],
-    ["M9", 54.102, 1496.482], ["M9", 54.102, 1501.815], ["M9", 54.102, 1507.148], ["M9", 60.102, 1496.482], ["M9", 60.102, 1501.815], ["M9", 60.102, 1507.148], ["M9", 66.102, 1496.482], ["M9", 66.102, 1501.815], ["M9", 66.102, 1507.148],
+    ["M9", 54.102, 1496.482], ["M9", 54.102, 1501.815], ["M9", 60.102, 1496.482], ["M9", 60.102, 1501.815], ["M9", 66.102, 1496.482], ["M9", 66.102, 1501.815],
 ]
 # bump sources end
 

@@ -50,9 +50,15 @@ foreach net {VDD VSS} {
             continue
         }
         set row {}
+        # a pad that hangs over the die's edge keeps only the points on its clipped fingers
         foreach dx [list -$outer 0 $outer] {
             foreach dy [list -$pad_third 0 $pad_third] {
-                lappend row [format {["M9", %.3f, %.3f]} [expr {$x + $dx}] [expr {$y + $dy}]]
+                set px [expr {$x + $dx}]
+                set py [expr {$y + $dy}]
+                if {$px < 0 || $py < 0 || $px > $die_width || $py > $die_height} {
+                    continue
+                }
+                lappend row [format {["M9", %.3f, %.3f]} $px $py]
             }
         }
         lappend points "    [join $row {, }],"
