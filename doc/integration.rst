@@ -421,8 +421,11 @@ on the routed top.
 Known weaknesses
 ----------------
 
-The figures are from the routed layouts of commit d6e9ba5 (top) and the
-tile, which passes its whole sign-off run. The top is not signed off.
+The figures are from the routed layouts that ``make signoff`` built from
+commit 48fa995, with the top's last stages on commit cd51995. The tile
+passes its whole sign-off run. The top's whole run passes every check but
+the IR check, whose bump sources are mended in commit abf7a20 and which was
+not repeated in a whole run.
 
 .. list-table::
    :header-rows: 1
@@ -430,17 +433,17 @@ tile, which passes its whole sign-off run. The top is not signed off.
    * - Item
      - Figure
      - Effect on integration
-   * - Port registers of both levels against their common mean (885.6 ps
-       at SS), from the project's flat timing
-     - 66.7 ps at SS and 54.5 ps at FF, against 30 ps
+   * - Port registers of both levels against their common mean, from the
+       project's flat timing
+     - 133.0 ps at SS and 85.0 ps at FF, against 30 ps
      - a budget counted from the top's mean is off by up to that much at
        the tiles' bank and row ports
    * - Flat timing across both levels
-     - setup -119.6 ps at SS (``wl_data`` outputs), hold -28.9 ps at FF
-       (``dma_data`` into the skid registers)
-     - the figures take the mean of all 11,276 port registers of both
-       levels as the reference, 36 ps before sign-off's reference register
-       of the top, and give no credit for a shared clock path
+     - setup -186.0 ps at SS, hold -77.2 ps at FF
+     - the figures take the mean of all port registers of both levels as
+       the reference, where sign-off times each level against its own
+       reference register, and give no credit for a shared clock path; they
+       grew with the tile of 294 rows and were not analysed further
    * - Size
      - 285,603 routed cells and 16 macros (313,584 instances with taps)
        against about 224,000

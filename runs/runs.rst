@@ -429,5 +429,27 @@ with the routed, extracted layout (hold at FF). Synthesis rows give no timing, b
      - 0
      -
      - Tile of 294 rows
-The tile's area is its placed cell area in a core of 8,748 um2. The top's is
+   * - tile sign-off, 294 rows (final)
+     - 48fa995
+     - ``make signoff`` from a clean checkout, whole run, SIGNOFF PASS,
+       recorded
+     - +35.3
+     - 0
+     - +6.3
+     - 0
+     - 0
+     - 4,887.2
+     - Sign-off view ECO
+   * - top sign-off (final)
+     - 17fbff0
+     - whole run after the faults of the make signoff run, recorded;
+       SIGNOFF FAIL on the IR check's bump sources alone
+     - +3.1
+     - 0
+     - +6.3
+     - 0
+     - 0
+     -
+     - Sign-off view ECO
+The tile's area is its placed cell area in a core of 8,748 um2 (8,573 um2 for the tile of 294 rows). The top's is
 the placed area of its cells, macros and tiles, 70% of its core.

@@ -19,20 +19,20 @@ sds,bench_workload_end_ns,6786.5
 sds,bench_workload_loads_at_guard,3
 sds,bench_workload_start_ns,2945.5
 sds,bench_workload_window_cycles,3841
-sds,cell_area_um2,7556.38
-sds,core_area_um2,178897
-sds,die_area_um2,182430
-sds,excepted_endpoints,2510
+sds,cell_area_um2,7467.02
+sds,core_area_um2,177240
+sds,die_area_um2,180742
+sds,excepted_endpoints,2514
 sds,exceptions,78
-sds,hold_slack_ns,-0.001618
+sds,hold_slack_ns,0.006257
 sds,max_delays_ns,36
 sds,multicycles,3
 sds,period_ns,1
-sds,power_mw,226.386
-sds,setup_slack_ns,-0.013861
-sds,synth_cells,16734
-sds,timed_endpoints,102751
-sds,wire_length_um,1.72415e+06
+sds,power_mw,224.715
+sds,setup_slack_ns,0.003134
+sds,synth_cells,16830
+sds,timed_endpoints,102761
+sds,wire_length_um,1.70838e+06
 sds_tile,bench_bist_reset_after_start_refused,1
 sds_tile,bench_bist_start_while_busy_refused,0
 sds_tile,bench_bist_stuck_macro,9
@@ -53,15 +53,15 @@ sds_tile,bench_workload_end_ns,6786.5
 sds_tile,bench_workload_loads_at_guard,3
 sds_tile,bench_workload_start_ns,2945.5
 sds_tile,bench_workload_window_cycles,3841
-sds_tile,cell_area_um2,4913.84
-sds_tile,core_area_um2,8748
-sds_tile,die_area_um2,9160.91
+sds_tile,cell_area_um2,4887.16
+sds_tile,core_area_um2,8573.04
+sds_tile,die_area_um2,8982.45
 sds_tile,excepted_endpoints,0
 sds_tile,exceptions,3
-sds_tile,hold_slack_ns,0.009429
+sds_tile,hold_slack_ns,0.006267
 sds_tile,period_ns,1
-sds_tile,power_mw,17.9638
-sds_tile,setup_slack_ns,0.028277
+sds_tile,power_mw,18.0151
+sds_tile,setup_slack_ns,0.035312
 sds_tile,synth_cells,23268
 sds_tile,timed_endpoints,73982
-sds_tile,wire_length_um,119083
+sds_tile,wire_length_um,118666

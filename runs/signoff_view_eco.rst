@@ -193,3 +193,63 @@ locked, and its nets are routed again.
      - 40 swaps, 10 buffers, 35 resized cells, 0 router violations;
        sign-off's slack (+3.1 ps setup, +6.3 ps hold), electrical and
        placement checks pass (``--only`` run)
+
+make signoff
+------------
+
+``make signoff SIGNOFF_FLAGS=--record`` was started from a clean checkout
+of commit 48fa995 at 06:06, with ``make top-gds views`` beside it once the
+tile's views stood. The tile's whole run ended in SIGNOFF PASS after
+5,083 s. Two faults stopped the top on the way, and the checkout was
+fast-forwarded past each fix; neither fix changed an input of the tile:
+
+- The make rule of sign-off's view ran under the shell's ``-e`` and stopped
+  on the slack check's exit of 1, and the ECO stage then met the misses
+  described above. Commit cd51995 fixed both; the top's stages after fill
+  ran on it.
+- The top's first whole run stopped at once on the ``rebuilt`` check,
+  since the committed tile views were those of the 300-row tile. Commit
+  17fbff0 holds the new views, and the top's whole run
+  (``make top-signoff SIGNOFF_FLAGS=--record``) ran again on it, 3,966 s.
+
+.. code-block:: text
+
+   SIGNOFF PASS sds_tile: 26 passed; not applicable: lock, frozen, macros, antenna, rebuilt, levels, faults, record
+   SIGNOFF FAIL sds (not signed off): 28 passed; failed: ir; not applicable: lock, frozen, antenna, faults, record
+   ERROR ir           0 of 2 items passed, 516 s
+     drop/VDD: power.sources: ['M9', 4.102, -3.518] lies on no wire of VDD
+
+Every other check of the top passed, slack among them: setup +3.1 ps at SS
+(``u_bist.bist_select_q`` into a fifo macro's write data), hold +6.3 ps at
+FF, port registers within 39.6 ps of their mean against 50 ps, clock slew
+29.6 ps. The IR check stopped on the bump rows at both ends of the shorter
+strip, which hang over the die's edge: their fingers are clipped there,
+but the source list kept the pad's points beyond it. Commit abf7a20 writes
+only the points on the die. The power-grid stage then writes the same
+layout byte for byte, so no later stage runs again.
+
+On the same layout and configuration,
+``signoff run signoff/sds.toml --only power,ir`` then passes:
+
+.. code-block:: text
+
+   PASS  power        4 of 4 items passed, 211 s
+   PASS  ir           2 of 2 items passed, 734 s
+     drop/VDD: 0.65671 % (at most 2), 4.6 mV at clock_macro_3 (35.964, 904.77)
+     drop/VSS: 0.62643 % (at most 2), 4.38 mV at clock_macro_11 (35.964, 1241.46)
+
+The whole run of the top was not repeated on commit abf7a20 within this
+pass, so the top has no recorded SIGNOFF PASS.
+
+The project's own checks ran on the final layouts by their make targets:
+``bist``, ``capture``, ``fourstate-final``, ``chains`` and
+``chains-final`` pass. ``final-targets`` fails on the size (285,619 cells
+and macros against about 224,000) and on the missing IR figure of the
+stopped run, and passes utilization (57.4%), channels (9.85 um), SLVT share
+(4.8%) and row order. ``flat-timing`` fails: setup -186.0 ps at SS, hold
+-77.2 ps at FF, port registers up to 133.0 ps (SS) and 85.0 ps (FF) from
+their common mean, against -119.6 ps, -28.9 ps, 66.7 ps and 54.5 ps on the
+layouts of 0c31cb9. That growth came with the tile of 294 rows and was not
+analysed. ``make top-ir-final`` gives VDD 1.155% and VSS 1.034% against 3%.
+CI (``.ci/run`` on a clean clone with an empty HOME) passed on commit
+09d8929 in 1,068 s, 7 steps.
