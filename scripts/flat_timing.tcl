@@ -85,6 +85,22 @@ puts $channel "parasitics [expr {$top_spef eq "none" ? "none" : "$top_spef $tile
 puts $channel "clocks [expr {$::clock_tree_built ? "propagated" : "ideal"}]"
 puts $channel [format "setup worst %.1f tns %.1f" [worst_slack -max] [total_negative_slack -max]]
 puts $channel [format "hold worst %.1f tns %.1f" [worst_slack -min] [total_negative_slack -min]]
+
+# register to register, apart from the port budgets
+proc register_slack {kind} {
+    set worst ""
+    foreach path [find_timing_paths -from [all_registers] -to [all_registers] -path_delay $kind -group_path_count 1] {
+        set slack [get_property $path slack]
+        if {$worst eq "" || $slack < $worst} {
+            set worst $slack
+        }
+    }
+    if {$worst eq ""} {
+        flat_fail "no register to register $kind path"
+    }
+    return $worst
+}
+puts $channel [format "register paths setup worst %.1f hold worst %.1f" [register_slack max] [register_slack min]]
 close $channel
 
 # registers on port paths, by clock

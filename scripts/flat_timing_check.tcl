@@ -22,6 +22,7 @@ foreach report $reports {
     foreach {key pattern} {
         setup {^setup worst (-?[0-9.]+) tns (-?[0-9.]+)$}
         hold {^hold worst (-?[0-9.]+) tns (-?[0-9.]+)$}
+        registers {^register paths setup worst (-?[0-9.]+) hold worst (-?[0-9.]+)$}
         parasitics {^parasitics (.+)$}
         clocks {^clocks (\S+)$}
     } {
@@ -35,11 +36,12 @@ foreach report $reports {
     if {![regexp -line {^end of report$} $text]} {
         lappend problems "$name: report ends early"
     }
-    if {[dict size $fields] != 4} {
+    if {[dict size $fields] != 5} {
         continue
     }
     lassign [dict get $fields setup] setup_worst setup_tns
     lassign [dict get $fields hold] hold_worst hold_tns
+    lassign [dict get $fields registers] register_setup register_hold
     if {$setup_worst < 0} {
         lappend problems "$name: setup slack $setup_worst ps"
     }
@@ -65,11 +67,12 @@ foreach report $reports {
     if {![llength $skew_text]} {
         lappend problems "$name: no port register lines"
     }
-    lappend rows [format "%-12s %9.1f %10.1f %9.1f %10.1f  %s" $name $setup_worst $setup_tns $hold_worst $hold_tns \
-        [join $skew_text ", "]]
+    lappend rows [format "%-12s %9.1f %10.1f %9.1f %10.1f %9.1f %9.1f  %s" $name $setup_worst $setup_tns $hold_worst \
+        $hold_tns $register_setup $register_hold [join $skew_text ", "]]
 }
 
-puts [format "%-12s %9s %10s %9s %10s  %s" run setup_ps setup_tns hold_ps hold_tns "port skew (ps)"]
+puts [format "%-12s %9s %10s %9s %10s %9s %9s  %s" run setup_ps setup_tns hold_ps hold_tns reg_setup reg_hold \
+    "port skew (ps)"]
 foreach row $rows {
     puts $row
 }
