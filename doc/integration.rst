@@ -421,11 +421,9 @@ on the routed top.
 Known weaknesses
 ----------------
 
-The figures are from the routed layouts that ``make signoff`` built from
-commit 48fa995, with the top's last stages on commit cd51995. The tile
-passes its whole sign-off run. The top's whole run passes every check but
-the IR check, whose bump sources are mended in commit abf7a20 and which was
-not repeated in a whole run.
+The figures are from the routed layouts that ``make signoff`` built from a
+clean checkout of commit aca5009, on which both levels pass their whole
+sign-off runs.
 
 .. list-table::
    :header-rows: 1
@@ -436,14 +434,17 @@ not repeated in a whole run.
    * - Port registers of both levels against their common mean, from the
        project's flat timing
      - 133.0 ps at SS and 85.0 ps at FF, against 30 ps
-     - a budget counted from the top's mean is off by up to that much at
-       the tiles' bank and row ports
+     - the top's port registers are clocked 110 to 140 ps after the tiles'
+       at SS, so a budget counted from a tile register's time is that much
+       off at the ``dma_*``, ``instr_*`` and ``wl_*`` ports
    * - Flat timing across both levels
-     - setup -186.0 ps at SS, hold -77.2 ps at FF
-     - the figures take the mean of all port registers of both levels as
-       the reference, where sign-off times each level against its own
-       reference register, and give no credit for a shared clock path; they
-       grew with the tile of 294 rows and were not analysed further
+     - port paths: setup -186.0 ps at SS, hold -77.2 ps at FF. Register
+       paths: setup -6.7 ps at SS, hold +6.3 ps at FF
+     - the port figures count every budget from a register near the
+       tiles' time (run record "Flat port registers"). The register-path
+       miss runs from the top's command pipeline into tile 0, where the
+       top's sign-off, which reads the tile by its timing model, gives
+       +3.1 ps at worst
    * - Size
      - 285,603 routed cells and 16 macros (313,584 instances with taps)
        against about 224,000

@@ -18,6 +18,11 @@ them, and the sign-off command's release bars were not run on them.
   its constraints hold constant and its timer had passed over.
 - The committed tile views and the sign-off configuration's bump sources
   follow the new outline.
+- ``make signoff`` from a clean checkout of commit aca5009 ends with both
+  levels at SIGNOFF PASS in their whole runs. Flat timing and the size
+  target are still missed.
+- Flat timing reports register-to-register slack apart from the port
+  paths.
 
 Release 1.0
 -----------

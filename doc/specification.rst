@@ -1158,7 +1158,8 @@ The project's own scripts cover what the sign-off command does not measure:
   scan enable
 - the final-netlist BIST simulation with one stuck macro
 - flat timing across both levels, with the port-register arrivals against
-  their mean at SS and FF
+  their mean at SS and FF, and the register-to-register slack apart from
+  the port budgets
 - a static IR estimate of the floorplanned mesh
 - a check of the placed design and the flow's settings against the floorplan
   and scan targets (utilization, keep-outs, pin sides, macro orientation,

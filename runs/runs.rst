@@ -451,5 +451,38 @@ with the routed, extracted layout (hold at FF). Synthesis rows give no timing, b
      - 0
      -
      - Sign-off view ECO
+   * - tile sign-off, clean make signoff
+     - aca5009
+     - ``make signoff`` from a clean checkout, one invocation, whole run,
+       SIGNOFF PASS, recorded
+     - +35.3
+     - 0
+     - +6.3
+     - 0
+     - 0
+     - 4,887.2
+     - Sign-off view ECO
+   * - top sign-off, clean make signoff (final)
+     - aca5009
+     - same invocation, whole run, SIGNOFF PASS, recorded
+     - +3.1
+     - 0
+     - +6.3
+     - 0
+     - 0
+     -
+     - Sign-off view ECO
+   * - top branch taken off one and two trunk stages earlier, trial
+     - aca5009
+     - clock tree, placement estimates of the port-register arrivals,
+       scratch flow, not committed
+     -
+     -
+     -
+     -
+     -
+     -
+     - Flat port registers
+
 The tile's area is its placed cell area in a core of 8,748 um2 (8,573 um2 for the tile of 294 rows). The top's is
 the placed area of its cells, macros and tiles, 70% of its core.

@@ -253,3 +253,42 @@ layouts of 0c31cb9. That growth came with the tile of 294 rows and was not
 analysed. ``make top-ir-final`` gives VDD 1.155% and VSS 1.034% against 3%.
 CI (``.ci/run`` on a clean clone with an empty HOME) passed on commit
 09d8929 in 1,068 s, 7 steps.
+
+make signoff at aca5009
+-----------------------
+
+``make signoff SIGNOFF_FLAGS=--record`` ran end to end from a clean
+checkout of commit aca5009 in one invocation, 9,260 s (2 h 34 min), with
+nothing run beside it. It built both levels from RTL to GDS, DEF for DEF
+the same as the layouts above, and both whole runs end in SIGNOFF PASS:
+
+.. code-block:: text
+
+   SIGNOFF PASS sds_tile: 26 passed; not applicable: lock, frozen, macros, antenna, rebuilt, levels, faults, record
+   SIGNOFF PASS sds: 29 passed; not applicable: lock, frozen, antenna, faults, record
+   PASS  slack        84 of 84 items passed, 360 s
+   PASS  ir           2 of 2 items passed, 821 s
+   PASS  drc          3 of 3 items passed, 2496 s
+   PASS  clocks       38 of 38 items passed, 3280 s
+
+The lock check has nothing to compare in a clean checkout, which has no copy
+of the locked limits beside it. The top's figures are setup +3.1 ps at SS,
+hold +6.3 ps at FF, port registers within 40.9 ps of their mean against
+50 ps, clock slew 29.6 ps at TT, IR drop 0.657% against 2% and power
+224.7 mW. The tile's are those of the run at 48fa995. The recorded figures
+in ``runs/signoff.csv`` are unchanged. The log also shows the slack check
+of sign-off's view ending in SIGNOFF FAIL (setup -33.6 ps); that is the
+filled layout before the ECO stage, which reads it, and the rule goes on.
+
+``make top-signoff SIGNOFF_FLAGS=--record`` had passed on the same layout
+before, in 3,628 s, in the build folder of the earlier checkout once it was
+fast-forwarded to aca5009.
+
+The own checks ran at the end of the same invocation. ``bist``,
+``capture``, ``fourstate-final``, ``chains`` and ``chains-final`` pass.
+``final-targets`` fails on the size alone (285,619 cells and macros against
+about 224,000) and passes utilization (57.4%), channels (9.85 um), SLVT
+share (4.8%), row order and IR (0.94% at 1.25 times the workload's power,
+both levels). ``flat-timing`` fails as before (run record "Flat port
+registers"). ``make`` therefore ends with status 1.
+
