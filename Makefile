@@ -264,12 +264,23 @@ picture: $(TOP_PLACED).def
 	klayout -zz -r scripts/layout_picture.py -rd def=$(abspath $(TOP_PLACED).def) \
 	    -rd lefs="$(PICTURE_LEFS)" -rd out=doc/images/sds_placed.png -rd width=1600
 
-# routed levels, for the run records
+# routed levels, the top in segments and its clock network, for the run records
+# A segment is a region of the top's DEF in um: the top logic block with the north band, a macro row with the
+# centre channel, the join of the macro field and tile 0, and tile 3 with its channels and bands.
+TOP_SEGMENTS := north:0,1405,120.204,1503.63 macro_row:0,1072.5,120.204,1159 join:0,716,120.204,828 \
+    tile_3:0,358,120.204,465
+
 pictures-routed: $(TOP)/final.def $(TILE)/final.def
 	klayout -zz -r scripts/layout_picture.py -rd def=$(abspath $(TOP)/final.def) \
 	    -rd lefs="$(PICTURE_LEFS)" -rd out=doc/images/sds_routed.png -rd width=1600
 	klayout -zz -r scripts/layout_picture.py -rd def=$(abspath $(TILE)/final.def) \
 	    -rd lefs="$(KIT_LEFS)" -rd out=doc/images/sds_tile_routed.png -rd width=600
+	for segment in $(TOP_SEGMENTS); do \
+	    klayout -zz -r scripts/layout_picture.py -rd def=$(abspath $(TOP)/final.def) -rd lefs="$(PICTURE_LEFS)" \
+	        -rd out=doc/images/sds_routed_$${segment%%:*}.png -rd width=1200 -rd box="$$(echo $${segment#*:} | tr , ' ')"; \
+	done
+	klayout -zz -r scripts/clock_picture.py -rd def=$(abspath $(TOP)/final.def) -rd lefs="$(PICTURE_LEFS)" \
+	    -rd out=doc/images/sds_clock.png -rd width=1600
 
 # continuous integration
 # every step runs, and the last line counts the passed and failed ones
