@@ -14,10 +14,16 @@ set block [ord::get_db_block]
 set_wire_rc -clock -layer M5
 
 # nets below the taps
-# The nets behind the fifo clock gates and the ring clock mux, and the TAP clock, get their trees first. The tap's
-# tree is built after them, so that it can balance its own registers against the time spent behind the gates. The
-# trunk above the tap stays as it was built.
-set tap [$block findNet clock_top_tap]
+# The nets behind the fifo clock gates and the ring clock mux, and the TAP clock, get their trees first. The taps'
+# trees are built after them, so that each can balance its own registers against the time spent behind the gates.
+# The trunk and the return chain above the taps stay as they were built.
+set taps {}
+foreach net [$block getNets] {
+    if {[string match clock_top_tap_* [$net getName]]} {
+        lappend taps $net
+    }
+}
+set tap_names [lmap net $taps {$net getName}]
 set gated_nets [list [[[$block findBTerm tck] getNet] getName]]
 foreach inst [$block getInsts] {
     set master [[$inst getMaster] getName]
@@ -35,10 +41,12 @@ foreach inst [$block getInsts] {
 # and hung on the register tree once it stands.
 set macro_master [[ord::get_db] findMaster fakeram7_256x256]
 set macros {}
-foreach iterm [$tap getITerms] {
-    if {[[$iterm getInst] getMaster] eq $macro_master} {
-        lappend macros $iterm
-        $iterm disconnect
+foreach tap $taps {
+    foreach iterm [$tap getITerms] {
+        if {[[$iterm getInst] getMaster] eq $macro_master} {
+            lappend macros $iterm
+            $iterm disconnect
+        }
     }
 }
 
@@ -46,7 +54,7 @@ foreach iterm [$tap getITerms] {
 set tree_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
 set tree_root_buffer BUFx16f_ASAP7_75t_L
 set tree_max_skew 25
-foreach nets [list $gated_nets clock_top_tap] {
+foreach nets [list $gated_nets {*}$tap_names] {
     clock_tree_synthesis \
         -clk_nets $nets \
         -buf_list $tree_buffers \
@@ -55,11 +63,11 @@ foreach nets [list $gated_nets clock_top_tap] {
         -apply_ndr half
 }
 
-# A leaf net is one whose driver reaches the tap through buffers alone, not through a clock gate or the mux.
+# A leaf net is one whose driver reaches a tap through buffers alone, not through a clock gate or the mux.
 proc ungated_leaf {net} {
-    global tap
+    global taps
     set hops 0
-    while {$net ne $tap && $hops < 20} {
+    while {$net ni $taps && $hops < 20} {
         set driver [$net getFirstOutput]
         if {$driver eq "NULL"} {
             return 0
@@ -71,7 +79,7 @@ proc ungated_leaf {net} {
         set net [[[$driver getInst] findITerm A] getNet]
         incr hops
     }
-    expr {$net eq $tap}
+    expr {$net in $taps}
 }
 
 # wide leaves
