@@ -3,6 +3,7 @@ source flow/sds/settings.tcl
 source flow/sds/corners.tcl
 source flow/sds/signoff_view.tcl
 source flow/sds/threshold_eco.tcl
+source flow/sds/latency_target.tcl
 source tools/layout_hooks.tcl
 
 # ECO on the filled layout, timed as sign-off times it
@@ -17,7 +18,13 @@ set hold_cells {HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R}
 set swap_rounds 4
 set hold_cell_rounds 2
 
-open_top 16_fill
+# The ECO runs twice: the clock stages of the first pass move sign-off's reference registers, so the second pass
+# reads sign-off's view of the first pass's layout.
+if {![info exists eco_stages]} {
+    set eco_stages {16_fill 16_signoff_eco}
+}
+lassign $eco_stages eco_input eco_output
+open_top $eco_input
 set ::clock_tree_built 1
 source $kit_rc
 set_dont_use $kit_dont_use
@@ -32,7 +39,7 @@ foreach mode $timing_modes {
     }
 }
 read_signoff_view $view $timing_modes $timing_corners
-report_scenes 16_signoff_eco_before
+report_scenes ${eco_output}_before
 
 # Port buffers are kept against removal from the placement on; a threshold twin keeps the buffer, so they are freed
 # for the swaps alone.
@@ -60,22 +67,39 @@ foreach inst $port_buffers {
     $inst setDoNotTouch 1
 }
 puts "threshold swaps: $setup_swaps for setup, $hold_swaps for hold"
-report_scenes 16_signoff_eco_swaps
+report_scenes ${eco_output}_swaps
 
 # slew and load limits, and setup ends that no threshold swap mends, get sized cells and buffers from the router's
 # repairs, and hold ends left get delay cells; the new and resized cells are legalized with every other cell locked
 remove_fillers
 global_route -start_incremental
+
+# clock latency target
+# The top's taps get their last buffer stages here, where the clock is timed on sign-off's parasitics: the router's
+# estimates put the top's branch about 100 ps earlier than sign-off does. The wires of the nets around the new stages
+# are routed again.
+set clock_pads [latency_target_pads $build/reports/${eco_output}_latency.rpt]
+puts "clock latency stages: [llength $clock_pads]"
+foreach name $clock_pads {
+    foreach iterm [[$block findInst $name] getITerms] {
+        set net [$iterm getNet]
+        if {$net ne "NULL" && [$net getSigType] eq "CLOCK" && [$net getWire] ne "NULL"} {
+            odb::dbWire_destroy [$net getWire]
+        }
+    }
+}
+report_scenes ${eco_output}_latency
+
 set masters {}
 foreach inst [$block getInsts] {
     dict set masters [$inst getName] [[$inst getMaster] getName]
 }
-report_check_types -max_slew -max_capacitance -violators > $build/reports/16_signoff_eco_before_electrical.rpt
+report_check_types -max_slew -max_capacitance -violators > $build/reports/${eco_output}_before_electrical.rpt
 set slew_buffers [buffer_wires_for_slew $setup_target]
 puts "buffers on long wires for slew: [llength $slew_buffers]"
 if {[worst_scene_slack max] < $setup_target} {
     repair_timing -setup -setup_margin $setup_target -sequence {vt_swap size buffer}
-    report_scenes 16_signoff_eco_setup
+    report_scenes ${eco_output}_setup
 }
 set added [hold_cells_at_ends $hold_target $setup_target $hold_cells $hold_cell_rounds]
 puts "delay cells at hold ends: [llength $added]"
@@ -89,6 +113,7 @@ foreach inst [$block getInsts] {
         lappend changed $name
     }
 }
+set changed [concat $changed $clock_pads]
 puts "new and resized cells placed again: [llength $changed]"
 set locked {}
 foreach inst [$block getInsts] {
@@ -111,12 +136,12 @@ foreach name $changed {
 }
 global_route -end_incremental
 detailed_route \
-    -output_drc $build/reports/16_signoff_eco_drc.rpt \
+    -output_drc $build/reports/${eco_output}_drc.rpt \
     -bottom_routing_layer $min_routing_layer \
     -top_routing_layer $max_routing_layer \
     -verbose 1
-report_scenes 16_signoff_eco
-report_check_types -max_slew -max_capacitance -violators > $build/reports/16_signoff_eco_electrical.rpt
+report_scenes ${eco_output}
+report_check_types -max_slew -max_capacitance -violators > $build/reports/${eco_output}_electrical.rpt
 
 # fill as in the fill stage
 set fill_cells {}
@@ -129,11 +154,12 @@ filler_placement $fill_cells
 global_connect
 check_placement -verbose
 
-set changes [open $build/reports/16_signoff_eco_changes.rpt w]
+set changes [open $build/reports/${eco_output}_changes.rpt w]
 puts $changes "# threshold swaps and delay cells of the sign-off view ECO (setup target $setup_target ps, hold target $hold_target ps)"
 puts $changes "# $setup_swaps swaps for setup, $hold_swaps swaps for hold, [llength $added] delay cells, [llength $changed] new or resized cells in all"
 foreach line $threshold_log {
     puts $changes $line
 }
 close $changes
-save_stage 16_signoff_eco
+save_stage $eco_output
+save_def $eco_output
