@@ -136,9 +136,12 @@ dict for {clock patterns} $port_groups {
     if {[llength $outputs]} {
         lappend pins {*}[get_fanin -to $outputs -startpoints_only -flat]
     }
+    # Integrated clock gates sit above their registers in the tree, and their enables are timed as gating checks,
+    # so they are no port registers.
     set registers {}
     foreach pin $pins {
-        if {![catch {get_cells -of_objects $pin} cell] && [llength $cell] == 1} {
+        if {![catch {get_cells -of_objects $pin} cell] && [llength $cell] == 1
+                && ![string match ICG* [get_property $cell ref_name]]} {
             lappend registers [get_full_name $cell]
         }
     }
