@@ -12,7 +12,6 @@ FAKERAM_LIB := $(FLOW_HOME)/platforms/asap7/lib/NLDM/fakeram7_256x256.lib
 TOP_ECO_VIEW := $(BUILD)/signoff/sds_eco_view
 TOP_ECO_VIEW_FILES := $(foreach corner,SS FF,$(TOP_ECO_VIEW)/parasitics/$(corner).spef) \
     $(foreach mode,$(TOP_MODES),$(foreach corner,SS FF,$(TOP_ECO_VIEW)/timing/$(mode)/$(corner)/effective.sdc))
-TOP_ECO_VIEW_2_FILES := $(subst $(TOP_ECO_VIEW)/,$(TOP_ECO_VIEW)_2/,$(TOP_ECO_VIEW_FILES))
 
 # tile views
 # The top is built on the routed tile's hand-off views.
@@ -105,25 +104,31 @@ $(TOP_ECO_VIEW_FILES) &: $(TOP)/eco_view.stamp
 
 $(eval $(call top_back_stage,16_signoff_eco,$(TOP)/16_fill.odb,$(TOP_ECO_VIEW_FILES) flow/sds/signoff_view.tcl flow/sds/threshold_eco.tcl flow/sds/latency_target.tcl))
 
-# the second pass, on sign-off's view of the first pass's layout
-$(TOP)/16_signoff_eco.def: $(TOP)/16_signoff_eco.odb
+# later passes, each on sign-off's view of the layout of the pass before it
+# eco_pass N INPUT: the view of stage INPUT in the folder of pass N, then the stage 16_signoff_eco_N
+define eco_pass
+$(TOP)/$(2).def: $(TOP)/$(2).odb
 	@true
 
-$(TOP)/eco_view_2.stamp: $(TOP)/16_signoff_eco.def $(TOP_TILE_VIEWS) FORCE
-	@$(STAMP) $@ $(TOP)/16_signoff_eco.def $(TOP)/16_signoff_eco.v $(TOP_SDC) signoff/sds.toml signoff/sds.limits.toml $(TOP_TILE_VIEWS)
+$(TOP)/eco_view_$(1).stamp: $(TOP)/$(2).def $$(TOP_TILE_VIEWS) FORCE
+	@$$(STAMP) $$@ $(TOP)/$(2).def $(TOP)/$(2).v $$(TOP_SDC) signoff/sds.toml signoff/sds.limits.toml $$(TOP_TILE_VIEWS)
 
-$(TOP_ECO_VIEW_2_FILES) &: $(TOP)/eco_view_2.stamp
-	@echo "sign-off timing view: sds 16_signoff_eco"
-	@status=0; signoff run signoff/sds.toml --only slack -j 6 -D layout=16_signoff_eco --out $(TOP_ECO_VIEW)_2 \
-	    > $(TOP)/logs/eco_view_2.log 2>&1 || status=$$?; \
-	    if [ $$status -gt 1 ]; then tail -20 $(TOP)/logs/eco_view_2.log; exit 1; fi
-	@tail -3 $(TOP)/logs/eco_view_2.log
-	@for file in $(TOP_ECO_VIEW_2_FILES); do \
-	    [ -s $$file ] || { echo "sign-off's timing view has no $$file"; exit 1; }; \
+$$(subst $$(TOP_ECO_VIEW)/,$$(TOP_ECO_VIEW)_$(1)/,$$(TOP_ECO_VIEW_FILES)) &: $(TOP)/eco_view_$(1).stamp
+	@echo "sign-off timing view: sds $(2)"
+	@status=0; signoff run signoff/sds.toml --only slack -j 6 -D layout=$(2) --out $$(TOP_ECO_VIEW)_$(1) \
+	    > $(TOP)/logs/eco_view_$(1).log 2>&1 || status=$$$$?; \
+	    if [ $$$$status -gt 1 ]; then tail -20 $(TOP)/logs/eco_view_$(1).log; exit 1; fi
+	@tail -3 $(TOP)/logs/eco_view_$(1).log
+	@for file in $$(subst $$(TOP_ECO_VIEW)/,$$(TOP_ECO_VIEW)_$(1)/,$$(TOP_ECO_VIEW_FILES)); do \
+	    [ -s $$$$file ] || { echo "sign-off's timing view has no $$$$file"; exit 1; }; \
 	done
 
-$(eval $(call top_back_stage,16_signoff_eco_2,$(TOP)/16_signoff_eco.odb,$(TOP_ECO_VIEW_2_FILES) flow/sds/16_signoff_eco.tcl flow/sds/signoff_view.tcl flow/sds/threshold_eco.tcl flow/sds/latency_target.tcl))
-$(eval $(call top_back_stage,17_final,$(TOP)/16_signoff_eco_2.odb))
+$$(eval $$(call top_back_stage,16_signoff_eco_$(1),$(TOP)/$(2).odb,$$(subst $$(TOP_ECO_VIEW)/,$$(TOP_ECO_VIEW)_$(1)/,$$(TOP_ECO_VIEW_FILES)) flow/sds/16_signoff_eco.tcl flow/sds/signoff_view.tcl flow/sds/threshold_eco.tcl flow/sds/latency_target.tcl))
+endef
+
+$(eval $(call eco_pass,2,16_signoff_eco))
+$(eval $(call eco_pass,3,16_signoff_eco_2))
+$(eval $(call top_back_stage,17_final,$(TOP)/16_signoff_eco_3.odb))
 
 # written by the final stage; the empty recipe makes make read their dates again after it
 $(TOP)/final.def $(TOP)/final.v $(TOP)/final.spef: $(TOP_FINAL).odb
