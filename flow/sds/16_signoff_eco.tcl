@@ -18,8 +18,8 @@ set hold_cells {HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R}
 set swap_rounds 4
 set hold_cell_rounds 2
 
-# The ECO runs three times. The clock stages of a pass move sign-off's reference registers, which its repairs were
-# made against, so each later pass reads sign-off's view of the layout of the pass before it.
+# The ECO runs twice: the clock stages of the first pass move sign-off's reference registers, so the second pass
+# reads sign-off's view of the first pass's layout.
 if {![info exists eco_stages]} {
     set eco_stages {16_fill 16_signoff_eco}
 }

@@ -92,12 +92,6 @@ proc insert_clock_pad {leaf name} {
     return $pad
 }
 
-proc stage_delays {pad scenes} {
-    lmap scene $scenes {
-        expr {[midpoint_arrival $scene [$pad getName]/Y] - [midpoint_arrival $scene [$pad getName]/A]}
-    }
-}
-
 proc remove_clock_pad {pad leaf} {
     set input [[$pad findITerm A] getNet]
     set net [[$pad findITerm Y] getNet]
@@ -125,13 +119,6 @@ proc latency_target_pads {report_file {prefix clock_pad_}} {
     while {[$block findInst $prefix$count] ne "NULL"} {
         incr count
     }
-
-    # The delay of a stage is read off a stage of an earlier pass, so that no trial stage cuts a routed clock net and
-    # drops its parasitics. The first pass reads it off its first new stage.
-    set steps {}
-    if {$count > 0} {
-        set steps [stage_delays [$block findInst ${prefix}0] $scenes]
-    }
     foreach net [lsort -dictionary -command {apply {{a b} {string compare [$a getName] [$b getName]}}} [$block getNets]] {
         if {![string match clock_top_tap_* [$net getName]]} {
             continue
@@ -143,11 +130,11 @@ proc latency_target_pads {report_file {prefix clock_pad_}} {
         set leaf [[$net getFirstOutput] getInst]
         set offsets [lmap scene $scenes target $targets {expr {[mean_arrival $scene $registers] - $target}}]
 
-        set pad ""
-        if {![llength $steps]} {
-            set pad [insert_clock_pad $leaf $prefix$count]
-            set steps [stage_delays $pad $scenes]
-        }
+        # one stage gives the delay per stage at each corner
+        set pad [insert_clock_pad $leaf $prefix$count]
+        set steps [lmap scene $scenes {
+            expr {[midpoint_arrival $scene [$pad getName]/Y] - [midpoint_arrival $scene [$pad getName]/A]}
+        }]
         set best 0
         set best_miss inf
         for {set stages 0} {$stages <= 8} {incr stages} {
@@ -157,15 +144,15 @@ proc latency_target_pads {report_file {prefix clock_pad_}} {
                 set best_miss $miss
             }
         }
-        if {$pad ne "" && $best == 0} {
+        if {$best == 0} {
             remove_clock_pad $pad $leaf
-        } elseif {$pad ne ""} {
+        } else {
             lappend pads [$pad getName]
             incr count
-        }
-        for {set stage [expr {$pad ne "" ? 1 : 0}]} {$stage < $best} {incr stage} {
-            lappend pads [[insert_clock_pad $leaf $prefix$count] getName]
-            incr count
+            for {set stage 1} {$stage < $best} {incr stage} {
+                lappend pads [[insert_clock_pad $leaf $prefix$count] getName]
+                incr count
+            }
         }
         puts $report [format "%s: %d registers, %+.1f ps (SS) and %+.1f ps (FF) from the target, stage %.1f and %.1f ps, %d stages, %+.1f and %+.1f ps expected" \
             [$net getName] [llength $registers] {*}$offsets {*}$steps $best \
