@@ -147,11 +147,13 @@ scripts.
        while the buffers' delay halves, so a top branch matched by buffers
        at SS ran 70 to 100 ps early at FF.
      - serious
-     - The branch to the top's registers and the macros is a physical copy
-       of a tile's path, taken off at the tile-field split and run back
-       north. As built, the copy put the top's registers about 350 ps after
-       the tiles', because its tap lay 770 um from the top block, so the
-       branch is taken off where the trunk leaves the macro field (P1).
+     - The branch to the top's registers and the macros is a mirror image
+       of the tile tree about the point where the trunk leaves the macro
+       field, with a leaf and tree for each of seven slots, fed one trunk
+       stage higher, with the saved stage given back per slot on sign-off's
+       parasitics (Specification, Clocking). A first copy taken off at the
+       split put the top's registers about 350 ps after the tiles', and a
+       single branch off the trunk 110 to 140 ps after them at SS.
      - flat timing after clock tree synthesis, port-register arrivals
        against the mean at SS and FF
    * - B4

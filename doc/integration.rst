@@ -421,9 +421,9 @@ on the routed top.
 Known weaknesses
 ----------------
 
-The figures are from the routed layouts that ``make signoff`` built from a
-clean checkout of commit aca5009, on which both levels pass their whole
-sign-off runs.
+The figures are from the routed layouts that the flow of commit 84009f3
+built. The tile passes its whole sign-off run and its release bars there;
+the top's whole run fails on the skew of its scan lockup latches alone.
 
 .. list-table::
    :header-rows: 1
@@ -431,22 +431,28 @@ sign-off runs.
    * - Item
      - Figure
      - Effect on integration
-   * - Port registers of both levels against their common mean, from the
-       project's flat timing
-     - 133.0 ps at SS and 85.0 ps at FF, against 30 ps
-     - the top's port registers are clocked 110 to 140 ps after the tiles'
-       at SS, so a budget counted from a tile register's time is that much
-       off at the ``dma_*``, ``instr_*`` and ``wl_*`` ports
-   * - Flat timing across both levels
-     - port paths: setup -186.0 ps at SS, hold -77.2 ps at FF. Register
-       paths: setup -6.7 ps at SS, hold +6.3 ps at FF
-     - the port figures count every budget from a register near the
-       tiles' time (run record "Flat port registers"). The register-path
-       miss runs from the top's command pipeline into tile 0, where the
-       top's sign-off, which reads the tile by its timing model, gives
-       +3.1 ps at worst
+   * - Top's port-register skew in sign-off
+     - the 32 scan lockup latches at the north edge 61.8 to 64.6 ps from the
+       mean of the top's port registers, against 50 ps
+     - the latches hand scan data between the top's chains and the tiles'
+       only in ``shift``, at 10 ns; no functional port path is affected
+   * - Flat timing across both levels, port paths
+     - setup -32.9 ps at SS on ``dma_ready`` and ``wl_data`` outputs,
+       -13.7 ps on ``ub_rdata`` inputs into the tiles. Hold +1.9 ps at FF,
+       register paths +5.4 ps at SS, port registers within 20.2 ps (SS)
+       and 17.4 ps (FF) of their mean
+     - flat timing counts the port budgets from a register among the
+       tiles' gated skew registers, about 30 ps later at SS than the top
+       register that the top's sign-off counts from, so these ports have
+       about 30 ps less than their budget if the chip times the block flat
+       (run record "Top clock branch on the tiles' time")
+   * - Tile timing model against flat timing
+     - 14.6 ps on the top-to-tile command path, from the derates on the
+       tile's inner clock and data path that the model does not carry
+     - a path into a tile that the top meets by less than about 15 ps on
+       the model would miss flat; the command paths have about 200 ps
    * - Size
-     - 285,603 routed cells and 16 macros (313,584 instances with taps)
+     - 293,036 routed cells and macros (321,001 instances with taps)
        against about 224,000
      - none at the ports, more leakage than planned
    * - FIFO macros
@@ -463,8 +469,8 @@ sign-off runs.
      - open point for the chip (see `Array geometry`_)
 
 The port paths into and out of the top's own registers meet their budgets
-with a few ps to spare (run record "Sign-off view ECO"). Their windows are
-narrow because the top's register tree reaches its registers about 0.9 ns
-after the root at SS, and a port budget shares no clock path with its
-reference register, so the 5% derates take about 90 ps of every port
+with a few ps to spare (run record "Top clock branch on the tiles' time").
+Their windows are narrow because the clock reaches the port registers of
+both levels about 0.85 ns after the root at SS, and a port budget shares no clock path with its
+reference register, so the 5% derates take about 85 ps of every port
 path's window.

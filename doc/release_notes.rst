@@ -5,8 +5,31 @@ After release 1.0
 -----------------
 
 The changes below follow release 1.0 on main. No release has been named on
-them, and the sign-off command's release bars were not run on them.
+them. On the layouts that the flow of commit 84009f3 builds, the tile
+passes its whole sign-off run and its release bars. The top's whole run
+ends in SIGNOFF FAIL on the skew of its port registers alone (its 32 scan
+lockup latches 61.8 to 64.6 ps from the mean, against 50 ps); its slack
+passes in every mode. The project's flat timing passes hold, register
+paths and the port registers' spread, and misses port setup at SS by
+32.9 ps. ``make signoff`` was not run from a clean checkout of 84009f3.
 
+Changes
+~~~~~~~
+
+- The top's registers and macros hang on a mirror image of the tile tree,
+  one leaf and tree for each of seven slots, fed one trunk stage above the
+  reflection point. Clock gates whose registers span slots are copied into
+  each slot.
+- The sign-off view ECO runs in three passes, each on sign-off's view of
+  the layout before it. The first two add BUFx4 stages ahead of each
+  slot's leaf until the slot's registers meet the tiles' at SS and FF.
+  The port registers of both levels now lie within 25.4 ps (SS) and
+  13.1 ps (FF) of their mean, against 133.0 and 85.0 ps.
+- Flat timing counts registers only, not clock gates, among the port
+  registers, and reports register-to-register slack apart from the port
+  paths.
+- ``make pictures-routed`` also draws the routed top in segments and its
+  clock network.
 - A last ECO stage on the top times the filled layout on sign-off's own
   parasitics and reference registers, and mends what sign-off would fail
   there: threshold swaps, buffers midway along long wires over their slew
@@ -21,8 +44,6 @@ them, and the sign-off command's release bars were not run on them.
 - ``make signoff`` from a clean checkout of commit aca5009 ends with both
   levels at SIGNOFF PASS in their whole runs. Flat timing and the size
   target are still missed.
-- Flat timing reports register-to-register slack apart from the port
-  paths.
 
 Release 1.0
 -----------

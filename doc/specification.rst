@@ -730,46 +730,56 @@ eight leaves are the tile clock pins, with the first split in the channel
 between tiles 3 and 4, so every tile sees the same trunk delay. Each tile has its own
 tree from its clock pin, identical in all eight copies.
 
-The branch that feeds the top's registers and the macros is a physical copy of
-a tile's path from the first split, with the same M7 length and the same
-buffers at the same spacing, taken off at the split and run back north in the
-centre channel. The trunk's 150 to 210 ps of wire delay is the same at SS and
-FF while the buffers' delay about halves, so a branch matched by buffers alone
-at SS would arrive 70 to 100 ps early at FF. A copied path scales with the
-corner exactly as the tiles' paths do.
+The branch that feeds the top's registers and the macros is a mirror image
+of the tile tree about the trunk stage where the trunk leaves the macro
+field: the trunk stage below that point, the split, the quarter and pair
+buffers and a leaf at the reflection of each tile's leaf, with the same
+cells and the same M7 lengths. The macro field and the top logic block are
+cut into seven slots that mirror tiles 1 to 7, and each slot has its own
+leaf and tree, of a tile's size. A clock gate whose registers lie in several
+slots is copied into each. The trunk's 150 to 210 ps of wire delay is the
+same at SS and FF while the buffers' delay about halves, so a branch matched
+by buffers alone at SS would arrive 70 to 100 ps early at FF. A copied path
+scales with the corner as the tiles' paths do.
 
-As built, the branch is taken off where the trunk leaves the macro field,
-two stages above the split, and not at the split. A copy of a tile's path
-put its tap at the south end of the macro field, 770 um from the top block,
-and the top's own tree then took about 500 ps at SS against 147 to 190 ps
-inside a tile, so the top's registers came about 350 ps after the tiles'.
-From the higher tap the top's registers have about as much wire from the
-root as a tile's registers. The trunk and the tile tree run on M7 over the
-tiles, between the grid's straps.
+The mirror's wires run among the buses of the centre channel and the top
+logic, where sign-off extracts them with up to twice the capacitance of the
+same wires over the tiles. The mirror therefore takes its clock from the
+trunk buffer beside its first stage, one stage above the reflection point,
+and the stage saved is given back per slot on sign-off's parasitics: the
+sign-off view ECO adds whole BUFx4 stages ahead of a slot's leaf until the
+slot's mean register arrival is nearest the tiles' at the worse of SS and
+FF.
 
 .. list-table::
    :header-rows: 1
 
    * - Corner
-     - Mean of the top's registers (ps)
      - Tile clock pins (ps)
      - Tile inner latency (ps)
-     - Tile registers against the top's mean (ps)
+     - Tiles' port registers (ps)
+     - Top's port registers (ps)
+     - Worst port register from the mean (ps)
    * - SS
-     - 779
-     - 615 to 626
-     - 154
-     - -10 to +1
+     - 693.7 to 716.0
+     - 145.5
+     - 839.2 to 861.5
+     - 838.2 to 874.5 (mean 850.3)
+     - 25.4
    * - FF
-     - 541
-     - 446 to 457
-     - 95
-     - 0 to +11
+     - 515.5 to 535.1
+     - 90.3
+     - 605.8 to 625.4
+     - 599.6 to 621.1 (mean 606.5)
+     - 13.1
 
-The figures are from the routed and extracted top at commit 22194fb, one
-corner a session, with each tile's inner latency from its timing model and
-each tile pin taken midway between its early and late arrival. The change from the
-plan's copied branch is listed in the review table.
+The figures are from the routed top of commit 84009f3 on sign-off's
+parasitics, one corner a session, with each tile's port registers at its
+pin arrival plus the inner latency of its timing model and each pin taken
+midway between its early and late arrival (run record "Top clock branch on
+the tiles' time"). The router's extraction reads the trunk up to 40 ps
+faster than sign-off's, which is why the routed top of 22194fb had its tile
+pins at 615 to 626 ps at SS.
 
 Every register on a port path, in the top and in all eight tiles, must be
 clocked within 30 ps of the mean arrival at SS and at FF. The sign-off command
@@ -972,7 +982,7 @@ Size
 ----
 
 The tables count instances by origin, taken from the routed netlists and
-DEFs by ``scripts/placed_breakdown.tcl``, at the final layouts (run record "Sign-off view ECO"). Nothing is padded and no function is cut
+DEFs by ``scripts/placed_breakdown.tcl``, at the final layouts of the flow of commit 84009f3 (run record "Top clock branch on the tiles' time"). Nothing is padded and no function is cut
 to meet the specification's size. ``INSTR_QUEUE_DEPTH`` is 8, the least of
 its range. Each queue entry holds 46 bits and costs about 160 synthesized
 cells, so every larger depth moves the total further from 224,000.
@@ -989,7 +999,7 @@ cells, so every larger depth moves the total further from 224,000.
      - 23,116
      - 23,115
      - 16,831
-     - 17,079
+     - 17,364
    * - lockup latches
      - 64
      - 64
@@ -1009,22 +1019,22 @@ cells, so every larger depth moves the total further from 224,000.
      - 751
      - 756
      - 28,518
-     - 26,093
+     - 26,393
    * - clock tree
      - 0
      - 263
      - 0
-     - 393
+     - 438
    * - hold repair
      - 0
      - 2,072
      - 0
-     - 10,815
+     - 17,602
    * - cells
      - 25,251
      - 27,590
      - 55,852
-     - 64,883
+     - 72,300
    * - macros
      -
      -
@@ -1042,18 +1052,19 @@ skew holds 8,514 (7,936 delay stages, 512 row output registers and 66 in the
 valid and swap lines), and the conversion, input register, command queue and
 bank reader hold 1,720.
 
-The routed block holds 8 x 27,590 + 64,883 + 16 = 285,619 cells and macros,
-or 313,584 instances with the 27,965 taps. This is the planned size from the
-closure pass on, in place of the first plan's 240,000 placed. It is 28% over
-the specification's estimate of about 224,000 (40% with taps). The excess is
+The routed block holds 8 x 27,590 + 72,300 + 16 = 293,036 cells and macros,
+or 321,001 instances with the 27,965 taps. This is the planned size from the
+closure pass on, in place of the first plan's 240,000 placed. It is 31% over
+the specification's estimate of about 224,000 (43% with taps). The excess is
 in three places:
 
 - The top's wires. The strip is 1.5 mm long, and the bank, row, FIFO and
   ``wl_*`` buses cross it, so the top holds 10,470 port buffers (every bank
-  and row bit has a buffer in the band level with its tile pin) and 26,093
+  and row bit has a buffer in the band level with its tile pin) and 26,393
   repeaters and sized buffers, against the plan's 10,600 port buffers and
   repeaters together.
-- Hold repair, 16,576 delay cells in the tiles and 10,815 in the top. Sign-off
+- Hold repair, 16,576 delay cells in the tiles and 17,602 in the top, with
+  397 more from the sign-off view ECO among the synthesized logic. Sign-off
   credits no common clock path at a tile's edge or at a port budget's
   reference register, and the tree reaches the registers 0.54 ns after the
   root at FF, so every path from an input port or across a tile edge loses
@@ -1064,7 +1075,10 @@ in three places:
   closure pass raised the tile's input hold budgets from the measured margins
   (see `Tile port budgets`_), which took 870 delay cells out of each tile.
   The top's count moves by some thousands from one routed layout to the
-  next (7,623 on the tile of 300 rows).
+  next (7,623 on the tile of 300 rows, 10,815 before the top's clock
+  branch was rebuilt on the tiles' time, which moved the top's registers
+  about 80 ps earlier at SS against the tiles). Where the new cells sit was
+  not broken down.
 - Taps. ASAP7 needs a tap every 25 um in every row, and the top's bands,
   channels and macro field are made of many short rows, so the top holds
   18,525 taps.

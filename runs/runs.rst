@@ -483,6 +483,71 @@ with the routed, extracted layout (hold at FF). Synthesis rows give no timing, b
      -
      -
      - Flat port registers
+   * - top on a mirror of the tile tree, latency target on placement
+       estimates, trial
+     - working tree after d4c4dda, not committed
+     - fill, sign-off's slack check on the filled layout (port registers
+       94.2 ps SS, 78.9 ps FF from their mean)
+     - -20.7
+     -
+     - -18.2
+     -
+     -
+     -
+     - Top clock branch on the tiles' time
+   * - the same with wide, spaced trunk wires, trial
+     - working tree after d4c4dda, not committed
+     - fill, sign-off's slack check (117.5 ps SS, 89.7 ps FF from the mean)
+     - -41.5
+     -
+     - -32.9
+     -
+     -
+     -
+     - Top clock branch on the tiles' time
+   * - top, mirror fed one stage higher, three sign-off view ECO passes
+     - 84009f3
+     - final, sign-off's slack check on the third pass's view
+     - +3.8
+     - 0
+     - +1.9
+     -
+     -
+     -
+     - Top clock branch on the tiles' time
+   * - tile sign-off, built again
+     - 84009f3
+     - whole run and release bars, SIGNOFF PASS, recorded
+     - +35.3
+     - 0
+     - +6.3
+     - 0
+     - 0
+     - 4,887.2
+     - Top clock branch on the tiles' time
+   * - top sign-off (final)
+     - 84009f3
+     - whole run, SIGNOFF FAIL on the port registers' skew (scan lockup
+       latches 61.8 to 64.6 ps from the mean, against 50 ps), recorded
+     - +3.1
+     - 0
+     - +1.9
+     - 0
+     - 0
+     -
+     - Top clock branch on the tiles' time
+   * - flat timing, both levels
+     - 84009f3
+     - ``make flat-timing``, sign-off's parasitics of both final layouts:
+       port setup -32.9 ps (SS), register paths +5.4 ps, port registers
+       20.2 ps (SS) and 17.4 ps (FF) from their mean
+     - -32.9
+     - -1,408.3
+     - +1.9
+     -
+     -
+     -
+     - Top clock branch on the tiles' time
 
 The tile's area is its placed cell area in a core of 8,748 um2 (8,573 um2 for the tile of 294 rows). The top's is
 the placed area of its cells, macros and tiles, 70% of its core.
