@@ -2,6 +2,7 @@ source flow/common/stage.tcl
 source flow/sds/settings.tcl
 source flow/sds/corners.tcl
 source flow/sds/clock_leaves.tcl
+source flow/sds/lockup_clocks.tcl
 
 open_top 10_clock_trunk
 read_mode_corners
@@ -138,6 +139,14 @@ foreach iterm $macros {
     puts "macro [[$iterm getInst] getName] on clock_macro_$k, on [$parent getName] beside [$driver getName], [format %.1f [ord::dbu_to_microns $best_distance]] um from that leaf's register"
     incr k
 }
+global_connect
+
+# lockup latches on leaves of their own (lockup_clocks.tcl), timed on placement estimates with the clocks propagated
+foreach mode $timing_modes {
+    set_mode $mode
+    set_propagated_clock [all_clocks]
+}
+puts "lockup latches: [lockup_clocks $build/reports/11_clock_tree_lockups.rpt func] new leaves"
 global_connect
 detailed_placement
 estimate_parasitics -placement

@@ -2,7 +2,8 @@
 # The tiles' port registers are clocked at each tile's pin arrival plus the tile's inner latency from its timing
 # model, as the arrival reports count it, and the mean over the tiles is the target at each corner. Each tap's
 # registers get whole BUFx4 stages ahead of the tap's leaf, as many as bring their mean arrival nearest the target
-# at SS and at FF together. A stage scales between corners as the tile's own buffers do.
+# at SS and at FF together. A stage scales between corners as the tile's own buffers do. A lockup latch counts at its
+# opening edge, as sign-off counts it (register_arrival).
 
 proc tile_inner_latency {file} {
     set text [read [set channel [open $file]]]
@@ -21,6 +22,24 @@ proc tile_inner_latency {file} {
 proc midpoint_arrival {scene pin} {
     lassign [clock_pin_arrival $scene core_clk $pin] early late
     expr {($early + $late) / 2}
+}
+
+# A lockup latch opens on the falling edge, and sign-off counts its falling arrival less half the period; a register
+# counts its rising arrival. The scene names its mode: SCENE is MODE_CORNER.
+proc register_arrival {scene pin} {
+    global kit_lockup_latch
+    if {[get_property [get_cells -of_objects [get_pins $pin]] ref_name] ne $kit_lockup_latch} {
+        return [midpoint_arrival $scene $pin]
+    }
+    with_output_to_variable text {report_arrival -scene $scene -digits 6 [get_pins $pin]}
+    if {![regexp {\(core_clk v\) r [-:]+ f ([-0-9.e]+):([-0-9.e]+)} $text -> early late]} {
+        error "no falling arrival of core_clk at $pin in scene $scene: $text"
+    }
+    set current [sta::cmd_mode_name]
+    set_mode $scene
+    set half [expr {[get_property [get_clocks core_clk] period] / 2}]
+    set_mode $current
+    expr {($early + $late) / 2 - $half}
 }
 
 # register clock pins below a net, through buffers and clock gates
@@ -50,7 +69,7 @@ proc tree_registers {net} {
 proc mean_arrival {scene pins} {
     set sum 0.0
     foreach pin $pins {
-        set sum [expr {$sum + [midpoint_arrival $scene $pin]}]
+        set sum [expr {$sum + [register_arrival $scene $pin]}]
     }
     expr {$sum / [llength $pins]}
 }

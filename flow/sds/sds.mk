@@ -75,7 +75,7 @@ $(TOP)/$(1).odb: $(TOP)/$(1).stamp
 endef
 
 $(eval $(call top_back_stage,10_clock_trunk,$(TOP_PLACED).odb))
-$(eval $(call top_back_stage,11_clock_tree,$(TOP)/10_clock_trunk.odb,flow/sds/clock_leaves.tcl))
+$(eval $(call top_back_stage,11_clock_tree,$(TOP)/10_clock_trunk.odb,flow/sds/clock_leaves.tcl flow/sds/lockup_clocks.tcl))
 $(eval $(call top_back_stage,12_repair,$(TOP)/11_clock_tree.odb))
 $(eval $(call top_back_stage,13_global_route,$(TOP)/12_repair.odb))
 $(eval $(call top_back_stage,14_detail_route,$(TOP)/13_global_route.odb))
