@@ -18,8 +18,9 @@ set hold_cells {HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R}
 set swap_rounds 4
 set hold_cell_rounds 2
 
-# The ECO runs twice: the clock stages of the first pass move sign-off's reference registers, so the second pass
-# reads sign-off's view of the first pass's layout.
+# The ECO runs three times: the clock stages of the first pass move sign-off's reference registers, so the second
+# pass reads sign-off's view of the first pass's layout, and the third (16_signoff_eco_3.tcl, no clock stages) that
+# of the second's.
 if {![info exists eco_stages]} {
     set eco_stages {16_fill 16_signoff_eco}
 }
@@ -90,6 +91,86 @@ foreach name $clock_pads {
 }
 report_scenes ${eco_output}_latency
 
+# setup margin at the tiles' input pins
+# The tile's timing model leaves out the derates on the tile's inner clock and data paths, which flat timing applies
+# at both ends of a check. On the layouts of the flow of 84009f3 flat timing read ub_rdata[2915] into tile 5 at
+# -19.0 ps where the top's sign-off read +3.8 ps: 5% of the tile's inner data path (253 ps, most of it the tile's own
+# delay cells) and of its inner clock (142 ps), and 2.4 ps from flat timing's reference register. Hold reads worse
+# flat by the same kind of sum. Setup ends at the tiles' input pins are therefore held tile_pin_margin over the
+# setup target. The top's delay cells on such paths were placed for hold before the latency target moved the top's
+# clock, and many are now surplus: that path had +100.6 ps of hold at FF. A delay cell on a path under the margin
+# is taken out where the hold slack at the pins that it drove stays tile_pin_margin over the hold target in every
+# scene once it is gone; otherwise it is put back, and a later pass leaves it. Threshold swaps then work on the ends
+# still under the margin.
+set tile_pin_margin 25.0
+set surplus_restored {}
+set surplus_removed 0
+set tile_pins [get_pins -quiet -of_objects [get_cells -quiet -filter "ref_name == sds_tile" *] -filter "direction == input"]
+if {![llength $tile_pins]} {
+    error "no input pins of sds_tile instances"
+}
+set surplus_log [open $build/reports/${eco_output}_surplus_hold.rpt w]
+set ends [find_timing_paths -to $tile_pins -path_delay max -group_path_count 100000 -endpoint_path_count 1 \
+    -slack_max [expr {$setup_target + $tile_pin_margin}]]
+puts $surplus_log "# setup ends at tile input pins under [expr {$setup_target + $tile_pin_margin}] ps: [llength $ends]"
+set candidates {}
+foreach end $ends {
+    foreach name [path_instances $end] {
+        if {[string match hold* $name] && ![string match hold_restored* $name] && $name ni $candidates} {
+            lappend candidates $name
+        }
+    }
+}
+foreach name $candidates {
+    set inst [$block findInst $name]
+    if {$inst eq "NULL" || [$inst isDoNotTouch]} {
+        continue
+    }
+    set master [[$inst getMaster] getName]
+    if {![regexp {^(HB|BUF)} $master]} {
+        continue
+    }
+    set loads {}
+    foreach iterm [[[$inst findITerm Y] getNet] getITerms] {
+        if {[$iterm isInputSignal]} {
+            lappend loads [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
+        }
+    }
+    if {![llength $loads]} {
+        continue
+    }
+    lassign [$inst getLocation] x y
+    set setup_before [instance_slack $name max]
+    remove_buffers $name
+    if {[$block findInst $name] ne "NULL"} {
+        # the resizer keeps a buffer between two ports, on a port's net or under constraints
+        puts $surplus_log "cannot remove $name $master"
+        continue
+    }
+    set hold_after [tcl::mathfunc::min {*}[lmap pin $loads {get_property [get_pins $pin] slack_min}]]
+    if {$hold_after >= $hold_target + $tile_pin_margin} {
+        incr surplus_removed
+        puts $surplus_log [format "removed %s %s: setup %.1f ps before, hold %.1f ps after at %s" $name $master \
+            $setup_before $hold_after [join $loads " "]]
+        continue
+    }
+    set units [$block getDbUnitsPerMicron]
+    set restored [insert_buffer -buffer_cell $master -load_pins [get_pins $loads] -buffer_name hold_restored \
+        -net_name hold_restored_net -location [list [expr {double($x) / $units}] [expr {double($y) / $units}]]]
+    set restored_name [get_full_name $restored]
+    if {$restored_name eq "" || [$block findInst $restored_name] eq "NULL"} {
+        error "the delay cell before $loads was not put back: '$restored_name'"
+    }
+    lappend surplus_restored $restored_name
+    puts $surplus_log [format "kept %s %s (put back as %s): hold %.1f ps without it" $name $master $restored_name $hold_after]
+}
+close $surplus_log
+puts "surplus delay cells before tile pins: $surplus_removed removed, [llength $surplus_restored] put back"
+set tile_pin_swaps [threshold_repair max [expr {$setup_target + $tile_pin_margin}] [expr {$hold_target + $tile_pin_margin}] \
+    $swap_rounds $tile_pins]
+puts "threshold swaps for the setup margin at tile pins: $tile_pin_swaps"
+report_scenes ${eco_output}_surplus
+
 set masters {}
 foreach inst [$block getInsts] {
     dict set masters [$inst getName] [[$inst getMaster] getName]
@@ -113,7 +194,7 @@ foreach inst [$block getInsts] {
         lappend changed $name
     }
 }
-set changed [concat $changed $clock_pads]
+set changed [concat $changed $clock_pads $surplus_restored]
 puts "new and resized cells placed again: [llength $changed]"
 set locked {}
 foreach inst [$block getInsts] {

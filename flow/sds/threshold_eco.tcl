@@ -99,14 +99,15 @@ proc path_instances {end} {
 }
 
 # swaps along the data paths of the ends under target on side (max: setup, faster twins; min: hold, slower twins)
-# the other side's target is kept at every swapped cell
-proc threshold_repair {side target other_target rounds} {
+# the other side's target is kept at every swapped cell; TO, if given, limits the ends to these pins
+proc threshold_repair {side target other_target rounds {to {}}} {
     global threshold_faster threshold_slower threshold_log
     set other [expr {$side eq "max" ? "min" : "max"}]
     set order [expr {$side eq "max" ? $threshold_faster : $threshold_slower}]
     set swaps 0
     for {set round 1} {$round <= $rounds} {incr round} {
-        set ends [find_timing_paths -path_delay $side -group_path_count 100000 -endpoint_path_count 1 \
+        set limit [expr {[llength $to] ? [list -to $to] : {}}]
+        set ends [find_timing_paths {*}$limit -path_delay $side -group_path_count 100000 -endpoint_path_count 1 \
             -slack_max $target]
         set names {}
         foreach end $ends {
