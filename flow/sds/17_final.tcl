@@ -4,7 +4,7 @@ source flow/sds/corners.tcl
 
 source tools/layout_hooks.tcl
 
-open_top 16_signoff_eco_3
+open_top 16_signoff_eco_4
 check_placement -verbose
 count_route_violations $build/reports/17_final_drc.rpt
 save_stage 17_final

@@ -105,7 +105,8 @@ $(TOP_ECO_VIEW_FILES) &: $(TOP)/eco_view.stamp
 $(eval $(call top_back_stage,16_signoff_eco,$(TOP)/16_fill.odb,$(TOP_ECO_VIEW_FILES) flow/sds/signoff_view.tcl flow/sds/threshold_eco.tcl flow/sds/latency_target.tcl))
 
 # later passes, each on sign-off's view of the layout of the pass before it
-# eco_pass N INPUT: the view of stage INPUT in the folder of pass N, then the stage 16_signoff_eco_N
+# eco_pass N INPUT [EXTRA]: the view of stage INPUT in the folder of pass N, then the stage 16_signoff_eco_N, whose
+# inputs add the scripts EXTRA
 define eco_pass
 $(TOP)/$(2).def: $(TOP)/$(2).odb
 	@true
@@ -123,12 +124,13 @@ $$(subst $$(TOP_ECO_VIEW)/,$$(TOP_ECO_VIEW)_$(1)/,$$(TOP_ECO_VIEW_FILES)) &: $(T
 	    [ -s $$$$file ] || { echo "sign-off's timing view has no $$$$file"; exit 1; }; \
 	done
 
-$$(eval $$(call top_back_stage,16_signoff_eco_$(1),$(TOP)/$(2).odb,$$(subst $$(TOP_ECO_VIEW)/,$$(TOP_ECO_VIEW)_$(1)/,$$(TOP_ECO_VIEW_FILES)) flow/sds/16_signoff_eco.tcl flow/sds/signoff_view.tcl flow/sds/threshold_eco.tcl flow/sds/latency_target.tcl))
+$$(eval $$(call top_back_stage,16_signoff_eco_$(1),$(TOP)/$(2).odb,$$(subst $$(TOP_ECO_VIEW)/,$$(TOP_ECO_VIEW)_$(1)/,$$(TOP_ECO_VIEW_FILES)) flow/sds/16_signoff_eco.tcl flow/sds/signoff_view.tcl flow/sds/threshold_eco.tcl flow/sds/latency_target.tcl$(if $(3), $(3))))
 endef
 
 $(eval $(call eco_pass,2,16_signoff_eco))
 $(eval $(call eco_pass,3,16_signoff_eco_2))
-$(eval $(call top_back_stage,17_final,$(TOP)/16_signoff_eco_3.odb))
+$(eval $(call eco_pass,4,16_signoff_eco_3,flow/sds/clock_skew.tcl))
+$(eval $(call top_back_stage,17_final,$(TOP)/16_signoff_eco_4.odb))
 
 # written by the final stage; the empty recipe makes make read their dates again after it
 $(TOP)/final.def $(TOP)/final.v $(TOP)/final.spef: $(TOP_FINAL).odb

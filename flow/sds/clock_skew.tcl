@@ -1,0 +1,104 @@
+# useful skew for the last setup ends
+# A top register whose setup end stays under the target after the threshold swaps gets a BUFx4 of its own between
+# its leaf net and its clock pin, so that it captures one stage later. The stage stays where the end then meets the
+# target, every data pin of the register keeps the hold target (or its slack before, where that was lower), and the
+# setup ends that the register launches keep the setup target (or theirs before); otherwise it is taken out again.
+# Taking a stage out drops the leaf net's parasitics from the sign-off view for the rest of the pass, so the report
+# names each stage that was tried.
+
+proc clock_skew_is_register {inst} {
+    set master [[$inst getMaster] getName]
+    expr {[$inst findITerm CLK] ne "NULL" && [regexp {^(SDF|DFF)} $master]}
+}
+
+proc clock_skew_data_pins {inst} {
+    set pins {}
+    foreach iterm [$inst getITerms] {
+        set name [[$iterm getMTerm] getName]
+        if {[$iterm isInputSignal] && $name ne "CLK" && [$iterm getNet] ne "NULL"} {
+            lappend pins [$inst getName]/$name
+        }
+    }
+    return $pins
+}
+
+proc clock_skew_pads {report_file setup_target hold_target} {
+    set block [ord::get_db_block]
+    set report [open $report_file w]
+    set ends [find_timing_paths -path_delay max -group_path_count 1000 -endpoint_path_count 1 -slack_max $setup_target]
+    puts $report "useful skew: [llength $ends] setup ends under $setup_target ps"
+    set registers {}
+    foreach end $ends {
+        set pin [get_full_name [$end pin]]
+        set inst_name [get_full_name [get_property [$end pin] instance]]
+        if {$inst_name eq ""} {
+            puts $report "$pin: an output port, left"
+            continue
+        }
+        set inst [$block findInst $inst_name]
+        if {$inst eq "NULL" || ![clock_skew_is_register $inst]} {
+            puts $report "$pin: no top register, left"
+            continue
+        }
+        if {$inst_name ni $registers} {
+            lappend registers $inst_name
+        }
+    }
+    set master [[ord::get_db] findMaster BUFx4_ASAP7_75t_L]
+    set pads {}
+    set count 0
+    foreach inst_name $registers {
+        set inst [$block findInst $inst_name]
+        set clock [$inst findITerm CLK]
+        set leaf [$clock getNet]
+        set data_pins [clock_skew_data_pins $inst]
+        set setup_before [tcl::mathfunc::min {*}[lmap pin $data_pins {worst_pin_slack $pin max}]]
+        set hold_before [lmap pin $data_pins {worst_pin_slack $pin min}]
+        set launch_before [instance_slack $inst_name max]
+
+        while {[$block findInst clock_skew_$count] ne "NULL"} {
+            incr count
+        }
+        set name clock_skew_$count
+        set pad [odb::dbInst_create $block $master $name]
+        $pad setLocation {*}[$inst getLocation]
+        $pad setPlacementStatus PLACED
+        set net [odb::dbNet_create $block ${name}_net]
+        $net setSigType CLOCK
+        set leaf_kept [$leaf isDoNotTouch]
+        $leaf setDoNotTouch 0
+        $clock disconnect
+        [$pad findITerm A] connect $leaf
+        [$pad findITerm Y] connect $net
+        $clock connect $net
+
+        set setup_after [tcl::mathfunc::min {*}[lmap pin $data_pins {worst_pin_slack $pin max}]]
+        set hold_after [lmap pin $data_pins {worst_pin_slack $pin min}]
+        set launch_after [instance_slack $inst_name max]
+        set hold_kept 1
+        foreach before $hold_before after $hold_after {
+            if {$after < min($hold_target, $before)} {
+                set hold_kept 0
+            }
+        }
+        set line [format "%s: setup %.1f -> %.1f ps, hold %s -> %s ps, launched setup %.1f -> %.1f ps" $inst_name \
+            $setup_before $setup_after [join [lmap value $hold_before {format %.1f $value}] /] \
+            [join [lmap value $hold_after {format %.1f $value}] /] $launch_before $launch_after]
+        if {$setup_after >= $setup_target && $hold_kept && $launch_after >= min($setup_target, $launch_before)} {
+            $pad setDoNotTouch 1
+            $net setDoNotTouch 1
+            lappend pads $name
+            puts $report "$line; $name kept"
+            incr count
+        } else {
+            $clock disconnect
+            odb::dbInst_destroy $pad
+            odb::dbNet_destroy $net
+            $clock connect $leaf
+            puts $report "$line; stage taken out"
+        }
+        $leaf setDoNotTouch $leaf_kept
+    }
+    close $report
+    return $pads
+}
