@@ -60,7 +60,33 @@ if {$top_spef ne "none"} {
 # the constraints count port budgets from the mean clock arrival only once
 # the tree is built, and the clocks are propagated from then on
 set ::clock_tree_built [expr {$top_spef ne "none"}]
-read_sdc $sdc
+
+# Port delays with a reference pin are read as sign-off reads them: from the pin's late arrival for -max and its
+# early arrival for -min, with no credit for the clock path that the pin shares with the register at the other end.
+# OpenSTA's own reading takes the early arrival and gives that credit: on the layouts of the flow of 84009f3 it put
+# the flat dma_ready 71.8 ps below the top's sign-off (+38.9 ps), as the early arrival of a tile register in place of
+# the late one of a top register (112.4 ps) less 40.5 ps of credit. Each such delay is
+# kept while the constraints are read, and set once the clocks are propagated, as a delay from the clock's edge with
+# the pin's arrival added.
+set reference_delays {}
+proc flat_port_delay {command words} {
+    if {[lsearch -exact $words -reference_pin] < 0} {
+        return [uplevel 2 [list ::flat_$command {*}$words]]
+    }
+    lappend ::reference_delays [list $command $words]
+}
+rename set_input_delay flat_set_input_delay
+rename set_output_delay flat_set_output_delay
+proc set_input_delay {args} { flat_port_delay set_input_delay $args }
+proc set_output_delay {args} { flat_port_delay set_output_delay $args }
+set failed [catch {read_sdc $sdc} error]
+rename set_input_delay {}
+rename set_output_delay {}
+rename flat_set_input_delay set_input_delay
+rename flat_set_output_delay set_output_delay
+if {$failed} {
+    flat_fail "constraints: $error"
+}
 
 # Each tile holds its own second scan-enable stage at 0 in every mode but
 # shift, as its own constraints do. The flop has only QN.
@@ -77,12 +103,68 @@ if {$::clock_tree_built} {
     set_propagated_clock [all_clocks]
 }
 
+# early and late arrival of the clock's rising edge at a pin
+proc edge_arrival {clock pin} {
+    with_output_to_variable text {report_arrival -digits 6 $pin}
+    if {![regexp "\\($clock \\^\\) r (\[-0-9.e\]+):(\[-0-9.e\]+)" $text -> early late]} {
+        flat_fail "no rising arrival of $clock at [get_full_name $pin]"
+    }
+    list $early $late
+}
+
+set references {}
+set reference_count 0
+foreach entry $reference_delays {
+    lassign $entry command words
+    set clock [lindex $words [expr {[lsearch -exact $words -clock] + 1}]]
+    set at [lsearch -exact $words -reference_pin]
+    set pin [lindex $words $at+1]
+    set pin_name [get_full_name $pin]
+    set words [lreplace $words $at $at+1]
+    if {![dict exists $references $clock $pin_name]} {
+        dict set references $clock $pin_name [edge_arrival $clock $pin]
+    }
+    lassign [dict get $references $clock $pin_name] early late
+    set sides {}
+    if {"-max" in $words} { lappend sides max }
+    if {"-min" in $words} { lappend sides min }
+    if {![llength $sides]} { set sides {max min} }
+    set words [lsearch -all -inline -not -regexp $words {^-(max|min)$}]
+    # the delay is the one number among the words that is no option's value
+    set value_at -1
+    for {set i 0} {$i < [llength $words]} {incr i} {
+        set word [lindex $words $i]
+        if {$word eq "-clock"} { incr i; continue }
+        if {[string is double -strict $word]} { set value_at $i; break }
+    }
+    if {$value_at < 0} {
+        flat_fail "no delay value in $command $words"
+    }
+    set delay [lindex $words $value_at]
+    foreach side $sides {
+        set arrival [expr {$side eq "max" ? $late : $early}]
+        # an input's data leave at the arrival plus the delay; an output's data are due at the arrival less it
+        set value [expr {$command eq "set_input_delay" ? $delay + $arrival : $delay - $arrival}]
+        $command {*}[lreplace $words $value_at $value_at $value] -$side
+        incr reference_count
+    }
+}
+
 # slack
 set channel [open $report w]
 puts $channel "mode $mode corner $corner"
 puts $channel "netlists $top_netlist $tile_netlist"
 puts $channel "parasitics [expr {$top_spef eq "none" ? "none" : "$top_spef $tile_spef"}]"
 puts $channel "clocks [expr {$::clock_tree_built ? "propagated" : "ideal"}]"
+if {$::clock_tree_built && ![dict size $references]} {
+    flat_fail "no port delay with a reference pin once the clocks are propagated"
+}
+dict for {clock pins} $references {
+    dict for {pin times} $pins {
+        puts $channel [format "port budgets %s from %s early %.1f late %.1f" $clock $pin {*}$times]
+    }
+}
+puts $channel "port budgets read as sign-off reads them: [llength $reference_delays] delays with a reference pin, set as $reference_count delays from the clock's edge"
 puts $channel [format "setup worst %.1f tns %.1f" [worst_slack -max] [total_negative_slack -max]]
 puts $channel [format "hold worst %.1f tns %.1f" [worst_slack -min] [total_negative_slack -min]]
 

@@ -25,6 +25,7 @@ foreach report $reports {
         registers {^register paths setup worst (-?[0-9.]+) hold worst (-?[0-9.]+)$}
         parasitics {^parasitics (.+)$}
         clocks {^clocks (\S+)$}
+        budgets {^port budgets read as sign-off reads them: (\d+) delays with a reference pin}
     } {
         if {![regexp -line $pattern $text -> first second]} {
             lappend problems "$name: no $key line"
@@ -36,7 +37,7 @@ foreach report $reports {
     if {![regexp -line {^end of report$} $text]} {
         lappend problems "$name: report ends early"
     }
-    if {[dict size $fields] != 5} {
+    if {[dict size $fields] != 6} {
         continue
     }
     lassign [dict get $fields setup] setup_worst setup_tns
@@ -50,6 +51,9 @@ foreach report $reports {
     }
     if {[lindex [dict get $fields parasitics] 0] eq "none"} {
         lappend problems "$name: timed without parasitics"
+    }
+    if {[lindex [dict get $fields budgets] 0] == 0} {
+        lappend problems "$name: no port budget read from a reference pin"
     }
 
     set skew_text {}

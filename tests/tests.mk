@@ -204,7 +204,7 @@ flat-timing:
 	echo "flat timing: $$(( $$(date +%s) - start )) s"
 	@tclsh scripts/flat_timing_check.tcl $(FLAT_SKEW_LIMIT_PS) $(foreach corner,$(FLAT_CORNERS),$(foreach mode,$(FLAT_MODES),$(FLAT)/$(mode)_$(corner).rpt))
 
-# a report that lost its hold line must fail the summary
+# a report that lost its hold line, or read no port budget from a reference pin, must fail the summary
 .PHONY: flat-timing-bad
 flat-timing-bad:
 	@test -s $(FLAT)/func_SS.rpt || { echo "flat-timing-bad: run make flat-timing first"; exit 1; }
@@ -214,6 +214,11 @@ flat-timing-bad:
 	    echo "flat-timing-bad: the summary passed a report without hold"; exit 1; fi
 	@grep -q 'no hold line' $(CHECKS)/flat_bad/check.log || { cat $(CHECKS)/flat_bad/check.log; exit 1; }
 	@echo "flat-timing-bad: failed on a report without its hold line as it must"
+	@sed 's/^\(port budgets read as sign-off reads them:\) [0-9]* /\1 0 /' $(FLAT)/func_SS.rpt > $(CHECKS)/flat_bad/func_SS.rpt
+	@if tclsh scripts/flat_timing_check.tcl 1000 $(CHECKS)/flat_bad/func_SS.rpt > $(CHECKS)/flat_bad/check.log; then \
+	    echo "flat-timing-bad: the summary passed a report with no port budget from a reference pin"; exit 1; fi
+	@grep -q 'no port budget read from a reference pin' $(CHECKS)/flat_bad/check.log || { cat $(CHECKS)/flat_bad/check.log; exit 1; }
+	@echo "flat-timing-bad: failed on a report with no port budget from a reference pin as it must"
 
 # targets that the sign-off command does not measure, on the final layouts
 FINAL_TOP_DEF ?= $(BUILD)/sds/9_detail_place.def
