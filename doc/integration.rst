@@ -421,9 +421,9 @@ on the routed top.
 Known weaknesses
 ----------------
 
-The figures are from the routed layouts that the flow of commit 84009f3
-built. The tile passes its whole sign-off run and its release bars there;
-the top's whole run fails on the skew of its scan lockup latches alone.
+The figures are from the routed layouts that the flow of commit 8255e85
+built, release 1.1. Both levels pass their whole sign-off runs and their
+release bars there.
 
 .. list-table::
    :header-rows: 1
@@ -431,28 +431,33 @@ the top's whole run fails on the skew of its scan lockup latches alone.
    * - Item
      - Figure
      - Effect on integration
-   * - Top's port-register skew in sign-off
-     - the 32 scan lockup latches at the north edge 61.8 to 64.6 ps from the
-       mean of the top's port registers, against 50 ps
-     - the latches hand scan data between the top's chains and the tiles'
-       only in ``shift``, at 10 ns; no functional port path is affected
    * - Flat timing across both levels, port paths
-     - setup -32.9 ps at SS on ``dma_ready`` and ``wl_data`` outputs,
-       -13.7 ps on ``ub_rdata`` inputs into the tiles. Hold +1.9 ps at FF,
-       register paths +5.4 ps at SS, port registers within 20.2 ps (SS)
-       and 17.4 ps (FF) of their mean
-     - flat timing counts the port budgets from a register among the
-       tiles' gated skew registers, about 30 ps later at SS than the top
-       register that the top's sign-off counts from, so these ports have
-       about 30 ps less than their budget if the chip times the block flat
-       (run record "Top clock branch on the tiles' time")
+     - setup -4.4 ps at SS (capture; func -4.1, bist -3.8) on ``dma_data``
+       inputs into the FIFO's skid registers. Hold +3.9 ps at FF, register
+       paths +5.6 ps at SS, port registers within 28.4 ps (SS) and
+       16.0 ps (FF) of their mean
+     - flat timing counts the port budgets from a tile register whose late
+       arrival at SS is 6.8 ps after that of the top register that the
+       top's sign-off counts from, so these inputs have about 5 ps less
+       than their budget if the chip times the block flat (run record
+       "Lockup latches on the port registers' time, flat port budgets")
+   * - Top's port-register skew in sign-off
+     - 22.2 ps (SS), 29.6 ps (TT), 38.0 ps (FF) from the mean against
+       50 ps; the latest are the scan lockup latches at the north edge
+     - the latches hand scan data to ``scan_out`` only in ``shift``, at
+       10 ns
    * - Tile timing model against flat timing
-     - 14.6 ps on the top-to-tile command path, from the derates on the
-       tile's inner clock and data path that the model does not carry
-     - a path into a tile that the top meets by less than about 15 ps on
-       the model would miss flat; the command paths have about 200 ps
+     - the model carries no derates on the tile's inner clock and data; on
+       ``ub_rdata`` into tile 5 flat timing read 22.8 ps less than the
+       top's sign-off on the 84009f3 layouts
+     - the top's ECO holds its setup ends at tile input pins 25 ps over
+       its target, and keeps 25 ps of hold where it takes a delay cell out
+       there; elsewhere hold at tile pins has the ECO's 1.5 ps target. The
+       margin is a constant, not derived per pin. On 8255e85 the tile input
+       pins have at least 68.8 ps of setup (SS) and 39.5 ps of hold (FF) in
+       the top's sign-off
    * - Size
-     - 293,036 routed cells and macros (321,001 instances with taps)
+     - 291,416 routed cells and macros (319,381 instances with taps)
        against about 224,000
      - none at the ports, more leakage than planned
    * - FIFO macros
@@ -469,8 +474,9 @@ the top's whole run fails on the skew of its scan lockup latches alone.
      - open point for the chip (see `Array geometry`_)
 
 The port paths into and out of the top's own registers meet their budgets
-with a few ps to spare (run record "Top clock branch on the tiles' time").
+with a few ps to spare (run record "Lockup latches on the port registers'
+time, flat port budgets").
 Their windows are narrow because the clock reaches the port registers of
-both levels about 0.85 ns after the root at SS, and a port budget shares no clock path with its
-reference register, so the 5% derates take about 85 ps of every port
+both levels about 0.82 ns after the root at SS, and a port budget shares no clock path with its
+reference register, so the 5% derates take about 82 ps of every port
 path's window.

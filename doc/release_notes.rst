@@ -1,30 +1,47 @@
 Release notes
 =============
 
-After release 1.0
------------------
+Release 1.1
+-----------
 
-The changes below follow release 1.0 on main. No release has been named on
-them. On the layouts that the flow of commit 84009f3 builds, the tile
-passes its whole sign-off run and its release bars. The top's whole run
-ends in SIGNOFF FAIL on the skew of its port registers alone (its 32 scan
-lockup latches 61.8 to 64.6 ps from the mean, against 50 ps); its slack
-passes in every mode. The project's flat timing passes hold, register
-paths and the port registers' spread, and misses port setup at SS by
-32.9 ps. ``make signoff`` was not run from a clean checkout of 84009f3.
+Release 1.1 is commit 05d3404, the second hand-off, with the RTL still
+frozen at commit 322575b. On the layouts that its flow builds (that of
+commit 8255e85) both levels are signed off: the tile's and the top's whole
+sign-off runs and their release bars end in SIGNOFF PASS. The project's
+flat timing across both levels passes hold (+3.9 ps at FF), register paths
+(+5.6 ps at SS) and the port registers' spread (28.4 ps at SS and 16.0 ps
+at FF, against 30 ps), and misses port setup at SS by 4.4 ps on ``dma_data``
+inputs into the FIFO's skid registers. The size target is missed (291,416
+routed cells and macros against about 224,000). Both are listed in
+``signoff/pending`` and in the Integration notes (Known weaknesses).
+``make signoff`` was not run from a clean checkout of the release commit.
 
 Changes
 ~~~~~~~
 
+- Each group of the top's scan lockup latches has a leaf of its own, one
+  to three levels higher in its slot's tree, so that the latches open on
+  their slot's time: sign-off clocks a latch at its falling edge, which the
+  trunk and trees pass 55 to 63 ps more slowly than the rising one. The
+  latches had failed the top's port-register skew (61.8 to 64.6 ps from the
+  mean, against 50 ps); they now lie within 38.0 ps.
+- The sign-off view ECO runs a fourth pass, which gives a register whose
+  setup end is still short a clock stage of its own (three BIST result
+  registers), and holds setup ends at the tiles' input pins 25 ps over its
+  target for the tile model's missing derates, taking out delay cells that
+  hold no longer needs there.
+- Flat timing reads port budgets as sign-off reads them, from the
+  reference pin's late arrival for ``-max`` and early arrival for ``-min``
+  with no common-path credit, and names its reference pins.
 - The top's registers and macros hang on a mirror image of the tile tree,
   one leaf and tree for each of seven slots, fed one trunk stage above the
   reflection point. Clock gates whose registers span slots are copied into
   each slot.
-- The sign-off view ECO runs in three passes, each on sign-off's view of
-  the layout before it. The first two add BUFx4 stages ahead of each
-  slot's leaf until the slot's registers meet the tiles' at SS and FF.
-  The port registers of both levels now lie within 25.4 ps (SS) and
-  13.1 ps (FF) of their mean, against 133.0 and 85.0 ps.
+- The sign-off view ECO runs in passes, each on sign-off's view of the
+  layout before it. The first two add BUFx4 stages ahead of each slot's
+  leaf until the slot's registers meet the tiles' at SS and FF. The port
+  registers of both levels, flat, now lie within 28.4 ps (SS) and 16.0 ps
+  (FF) of their mean, against 133.0 and 85.0 ps at commit aca5009.
 - Flat timing counts registers only, not clock gates, among the port
   registers, and reports register-to-register slack apart from the port
   paths.

@@ -751,6 +751,16 @@ sign-off view ECO adds whole BUFx4 stages ahead of a slot's leaf until the
 slot's mean register arrival is nearest the tiles' at the worse of SS and
 FF.
 
+A lockup latch opens on the falling edge, and the trunk and trees pass the
+falling edge about 55 to 63 ps more slowly than the rising one at SS, so a
+latch hung beside its slot's flops opens that much after them. Each group
+of the top's lockup latches therefore has a leaf of its own, one to three
+levels higher in its slot's tree, above the clock gate of the chain's last
+flop where there is one, chosen on placement estimates so that the latches
+open on their slot's rising mean at SS and FF together. The latency target
+counts a latch at its opening edge. Three BIST result registers have a
+clock stage of their own for useful skew (the ECO's fourth pass).
+
 .. list-table::
    :header-rows: 1
 
@@ -759,25 +769,32 @@ FF.
      - Tile inner latency (ps)
      - Tiles' port registers (ps)
      - Top's port registers (ps)
-     - Worst port register from the mean (ps)
+     - Worst port register from the mean, flat (ps)
    * - SS
-     - 693.7 to 716.0
+     - 668.4 to 681.3
      - 145.5
-     - 839.2 to 861.5
-     - 838.2 to 874.5 (mean 850.3)
-     - 25.4
+     - 813.9 to 826.8
+     - 795.3 to 837.1 (mean 817.7)
+     - 28.1
    * - FF
-     - 515.5 to 535.1
+     - 494.3 to 506.3
      - 90.3
-     - 605.8 to 625.4
-     - 599.6 to 621.1 (mean 606.5)
-     - 13.1
+     - 584.7 to 596.6
+     - 576.4 to 625.1 (mean 590.0)
+     - 16.0
 
-The figures are from the routed top of commit 84009f3 on sign-off's
-parasitics, one corner a session, with each tile's port registers at its
-pin arrival plus the inner latency of its timing model and each pin taken
-midway between its early and late arrival (run record "Top clock branch on
-the tiles' time"). The router's extraction reads the trunk up to 40 ps
+The figures are from the routed top built by the flow of commit 8255e85 on
+sign-off's parasitics, mode ``func``, one corner a session, with each
+tile's port registers at its pin arrival plus the inner latency of its
+timing model and each pin taken midway between its early and late arrival,
+a lockup latch at its opening edge (run record "Lockup latches on the port
+registers' time, flat port budgets"). The top's port registers are those
+that its ports reach, scan outputs included (2,468, the count of
+sign-off's port-skew check in ``func``). The last column is flat timing's
+reading of both levels, which leaves the scan ports and so the lockup
+latches out. Sign-off's own check puts the top's port registers at most
+22.2 ps (SS), 29.6 ps (TT) and 38.0 ps (FF) from their mean over the four
+modes, against 50 ps, the latest being lockup latches at TT and FF. The router's extraction reads the trunk up to 40 ps
 faster than sign-off's, which is why the routed top of 22194fb had its tile
 pins at 615 to 626 ps at SS.
 
@@ -982,7 +999,7 @@ Size
 ----
 
 The tables count instances by origin, taken from the routed netlists and
-DEFs by ``scripts/placed_breakdown.tcl``, at the final layouts of the flow of commit 84009f3 (run record "Top clock branch on the tiles' time"). Nothing is padded and no function is cut
+DEFs by ``scripts/placed_breakdown.tcl``, at the final layouts of the flow of commit 8255e85 (run record "Lockup latches on the port registers' time, flat port budgets"). Nothing is padded and no function is cut
 to meet the specification's size. ``INSTR_QUEUE_DEPTH`` is 8, the least of
 its range. Each queue entry holds 46 bits and costs about 160 synthesized
 cells, so every larger depth moves the total further from 224,000.
@@ -999,7 +1016,7 @@ cells, so every larger depth moves the total further from 224,000.
      - 23,116
      - 23,115
      - 16,831
-     - 17,364
+     - 16,937
    * - lockup latches
      - 64
      - 64
@@ -1019,22 +1036,22 @@ cells, so every larger depth moves the total further from 224,000.
      - 751
      - 756
      - 28,518
-     - 26,393
+     - 26,690
    * - clock tree
      - 0
      - 263
      - 0
-     - 438
+     - 429
    * - hold repair
      - 0
      - 2,072
      - 0
-     - 17,602
+     - 16,121
    * - cells
      - 25,251
      - 27,590
      - 55,852
-     - 72,300
+     - 70,680
    * - macros
      -
      -
@@ -1052,19 +1069,20 @@ skew holds 8,514 (7,936 delay stages, 512 row output registers and 66 in the
 valid and swap lines), and the conversion, input register, command queue and
 bank reader hold 1,720.
 
-The routed block holds 8 x 27,590 + 72,300 + 16 = 293,036 cells and macros,
-or 321,001 instances with the 27,965 taps. This is the planned size from the
-closure pass on, in place of the first plan's 240,000 placed. It is 31% over
+The routed block holds 8 x 27,590 + 70,680 + 16 = 291,416 cells and macros,
+or 319,381 instances with the 27,965 taps. This is the planned size from the
+closure pass on, in place of the first plan's 240,000 placed. It is 30% over
 the specification's estimate of about 224,000 (43% with taps). The excess is
 in three places:
 
 - The top's wires. The strip is 1.5 mm long, and the bank, row, FIFO and
   ``wl_*`` buses cross it, so the top holds 10,470 port buffers (every bank
-  and row bit has a buffer in the band level with its tile pin) and 26,393
+  and row bit has a buffer in the band level with its tile pin) and 26,690
   repeaters and sized buffers, against the plan's 10,600 port buffers and
   repeaters together.
-- Hold repair, 16,576 delay cells in the tiles and 17,602 in the top, with
-  397 more from the sign-off view ECO among the synthesized logic. Sign-off
+- Hold repair, 16,576 delay cells in the tiles and 16,121 in the top, with
+  26 more from the sign-off view ECO among the synthesized logic (17,602
+  and 397 on the layouts of the flow of 84009f3). Sign-off
   credits no common clock path at a tile's edge or at a port budget's
   reference register, and the tree reaches the registers 0.54 ns after the
   root at FF, so every path from an input port or across a tile edge loses
@@ -1076,7 +1094,8 @@ in three places:
   (see `Tile port budgets`_), which took 870 delay cells out of each tile.
   The top's count moves by some thousands from one routed layout to the
   next (7,623 on the tile of 300 rows, 10,815 before the top's clock
-  branch was rebuilt on the tiles' time, which moved the top's registers
+  branch was rebuilt on the tiles' time, 17,602 on that branch before the
+  lockup latches had leaves of their own, which moved the top's registers
   about 80 ps earlier at SS against the tiles). Where the new cells sit was
   not broken down.
 - Taps. ASAP7 needs a tap every 25 um in every row, and the top's bands,

@@ -548,6 +548,51 @@ with the routed, extracted layout (hold at FF). Synthesis rows give no timing, b
      -
      -
      - Top clock branch on the tiles' time
+   * - top, lockup latches on leaves of their own, four sign-off view ECO
+       passes
+     - 8255e85
+     - final, sign-off's slack check on the final layout
+     - +2.7
+     - 0
+     - +3.9
+     -
+     -
+     -
+     - Lockup latches on the port registers' time, flat port budgets
+   * - top sign-off (final)
+     - 8255e85
+     - whole run, SIGNOFF PASS, recorded; port registers 22.2 ps (SS) and
+       38.0 ps (FF) from their mean
+     - +2.7
+     - 0
+     - +3.9
+     - 0
+     - 0
+     -
+     - Lockup latches on the port registers' time, flat port budgets
+   * - flat timing, both levels, budgets read as sign-off reads them
+     - a17feba, layouts of 8255e85
+     - ``make flat-timing``, sign-off's parasitics of both final layouts:
+       port setup -4.4 ps (SS), register paths +5.6 ps, port registers
+       28.4 ps (SS) and 16.0 ps (FF) from their mean
+     - -4.4
+     - -481.3
+     - +3.9
+     -
+     -
+     -
+     - Lockup latches on the port registers' time, flat port budgets
+   * - tile and top release bars
+     - 05d3404, layouts of 8255e85
+     - ``signoff run --release`` at both levels, SIGNOFF PASS (record
+       check within 2% of the whole runs)
+     - +2.7
+     - 0
+     - +3.9
+     - 0
+     - 0
+     -
+     - Lockup latches on the port registers' time, flat port budgets
 
 The tile's area is its placed cell area in a core of 8,748 um2 (8,573 um2 for the tile of 294 rows). The top's is
 the placed area of its cells, macros and tiles, 70% of its core.
