@@ -989,6 +989,16 @@ lockup latch, and the reset and scan-enable stage inputs have a long budget
 that 100 ps of hold at FF would take three times over at SS, so these keep
 0 and the top repairs their few nets.
 
+The tile's timing views carry no derates on its inner clock and data, so a
+setup or hold check at a tile pin reads better on the model than flat, by
+5% of the inner clock and data paths (22.8 ps on one bank input of the
+84009f3 layouts). The top's sign-off view ECO therefore holds setup ends at
+tile input pins 25 ps over its target and keeps 25 ps of hold where it takes
+a delay cell out before a tile pin. On the routed top of 8255e85 the tile
+inputs have at least 68.8 ps of setup at SS and 39.5 ps of hold at FF (run
+record "Lockup latches on the port registers' time, flat port budgets");
+the input budgets above were not derived again from these margins.
+
 A scan segment leaves its tile through a lockup latch that opens on the
 falling edge, 500 ps into the cycle. The output side keeps
 970 - 300 - 500 = 170 ps for the latch and the output buffer, and the input

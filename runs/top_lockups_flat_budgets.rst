@@ -287,6 +287,43 @@ to 16,121 and ECO delay cells from 397 to 26, with 297 more repair buffers
 counts the ECO delay cells. The new leaves (six), the three useful-skew stages and 17 latency
 stages (29 before) are in the clock tree's 429.
 
+Margins at the tile pins
+------------------------
+
+The tiles' input budgets were not derived again: the tile was not rebuilt,
+and a new tile would have asked for the top and both sign-off runs again.
+The margins that a new derivation would start from, worst over the eight
+tiles in the top's whole sign-off run on the final layout (``func``,
+``capture`` and ``bist`` alike; setup at SS, hold at FF):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Tile inputs
+     - Setup (ps)
+     - Hold (ps)
+   * - ``ub_rdata``
+     - +68.8
+     - +39.5
+   * - ``cmd_in_data``
+     - +121.8
+     - +45.9
+   * - ``cmd_in_valid``
+     - +99.1
+     - +56.5
+   * - ``scan_en_in``
+     - +245.4
+     - +104.9
+   * - ``rst_in``
+     - +179.8
+     - +151.8
+
+The hold margins at ``ub_rdata`` and the command inputs lie 14.5 to
+31.5 ps over the 25 ps that the top's ECO keeps at tile pins for the
+model's missing derates, so the tile's input hold budgets (-40 ps on
+``ub_rdata``, 0 ps on the commands) could be eased by about that much,
+which would take delay cells out of every tile. This was not tried.
+
 Not done or not checked
 -----------------------
 
@@ -298,4 +335,5 @@ Not done or not checked
 - The flat reference register's 6.8 ps is not margined in the top's ECO.
 - The lockups' choice aims 13 ps early for a shortfall of the estimates
   measured on one layout (9.7 to 17.0 ps).
-- ``make signoff`` from a clean checkout was not run for these layouts.
+- The tiles' input budgets were not derived again (see above).
+- ``make signoff`` from a clean checkout had not ended when this record was written.
