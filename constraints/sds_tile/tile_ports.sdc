@@ -18,9 +18,16 @@ set outside [at_mean_arrival core_clk]
 # Measured on the routed top of the second pass, the bank inputs held
 # 75.0 ps above their checks at FF (worst of 4,096 tile pins) with the tile
 # padded for 100 ps before the edge, and the command inputs 104.8 ps (worst of
-# 344) with the tile padded for 50 ps. The tile now pads for 40 ps and 0 ps,
-# which leaves about 15 ps and 55 ps at the top for the difference between
-# the tile's views and flat timing. Scan inputs come from a lockup latch,
+# 344) with the tile padded for 50 ps. The tile now pads for 40 ps and 0 ps.
+# On the routed layouts of the flow of 8255e85 the bank inputs held 29.3 ps
+# above their checks at FF in flat timing and the command inputs 39.4 ps.
+# A bank budget raised by that margin less 15 ps (-25 ps) took 461 delay
+# cells out of the tile, but the top's repair, which reads hold at the tile
+# pins on its own timing, then put slower delay cells before them (5,978 of
+# the HB kind among 11,392, against 2,925 among 12,794), setup at the pins
+# fell under the ECO's margin, and the ECO's first pass took delay cells out
+# one at a time for over 30 minutes without finishing. The budget stays. The command inputs pair with the command outputs' 0 ps across
+# the channel from the tile above. Scan inputs come from a lockup latch,
 # which opens half a cycle later. The reset and scan-enable stages have a
 # long budget, which 100 ps of hold at FF would take three times over at SS,
 # so their two nets are repaired at the top.
