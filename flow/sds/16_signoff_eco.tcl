@@ -100,9 +100,11 @@ report_scenes ${eco_output}_latency
 # setup target. The top's delay cells on such paths were placed for hold before the latency target moved the top's
 # clock, and many are now surplus: that path had +100.6 ps of hold at FF. A delay cell on a path under the margin
 # is taken out where the hold slack at the pins that it drove stays tile_pin_margin over the hold target in every
-# scene once it is gone; otherwise it is put back, and a later pass leaves it. Threshold swaps then work on the ends
-# still under the margin.
-set tile_pin_margin 25.0
+# scene once it is gone, and their slew under 250 ps; otherwise it is put back, and a later pass leaves it. Threshold swaps then work on the ends
+# still under the margin. On the layouts of the flow of 8255e85 flat timing read each tile input pin's setup at most
+# 27.7 ps (ub_rdata), 21.6 ps (scan_down_in) and 15.2 ps (cmd_in_data) below the top's sign-off, so the margin is the
+# largest of these, rounded up.
+set tile_pin_margin 30.0
 set surplus_restored {}
 set surplus_removed 0
 set tile_pins [get_pins -quiet -of_objects [get_cells -quiet -filter "ref_name == sds_tile" *] -filter "direction == input"]
@@ -148,7 +150,9 @@ foreach name $candidates {
         continue
     }
     set hold_after [tcl::mathfunc::min {*}[lmap pin $loads {get_property [get_pins $pin] slack_min}]]
-    if {$hold_after >= $hold_target + $tile_pin_margin} {
+    # a delay cell can also split a long wire, whose loads then see a slow edge without it
+    set slew_after [tcl::mathfunc::max {*}[lmap pin $loads {get_property [get_pins $pin] slew_max}]]
+    if {$hold_after >= $hold_target + $tile_pin_margin && $slew_after < 250.0} {
         incr surplus_removed
         puts $surplus_log [format "removed %s %s: setup %.1f ps before, hold %.1f ps after at %s" $name $master \
             $setup_before $hold_after [join $loads " "]]
@@ -162,7 +166,8 @@ foreach name $candidates {
         error "the delay cell before $loads was not put back: '$restored_name'"
     }
     lappend surplus_restored $restored_name
-    puts $surplus_log [format "kept %s %s (put back as %s): hold %.1f ps without it" $name $master $restored_name $hold_after]
+    puts $surplus_log [format "kept %s %s (put back as %s): hold %.1f ps, slew %.1f ps without it" $name $master \
+        $restored_name $hold_after $slew_after]
 }
 close $surplus_log
 puts "surplus delay cells before tile pins: $surplus_removed removed, [llength $surplus_restored] put back"
@@ -170,6 +175,35 @@ set tile_pin_swaps [threshold_repair max [expr {$setup_target + $tile_pin_margin
     $swap_rounds $tile_pins]
 puts "threshold swaps for the setup margin at tile pins: $tile_pin_swaps"
 report_scenes ${eco_output}_surplus
+
+# setup margin at the input ports
+# The port budgets count from the register nearest the mean clock arrival. The top's sign-off finds it among the top's
+# registers, and flat timing among the registers of both levels, whose mean the tiles' registers set. On the layouts
+# of the flow of 8255e85 the top's registers came 5.5 ps (SS) and 3.8 ps (FF) before the tiles', and flat timing's
+# reference register arrived late 7.1 ps (SS) and 4.0 ps (FF) after the top's, so every input port's setup read that
+# much worse flat (dma_data into the FIFO's skid registers: +2.7 ps on the top's sign-off, -4.4 ps flat). Its early
+# arrival came 3.9 ps (SS) and 3.1 ps (FF) later too, which flat timing reads as more hold at an input and less at an
+# output. A latency stage is 15 to 30 ps, too coarse to move the top's mean by a few ps, so setup ends of paths from
+# input ports are held input_port_margin over the setup target, the 7.1 ps rounded up with 3 ps for the mean's move
+# from one layout to the next. Threshold swaps do it: these paths run through delay cells for hold, which held 22 to
+# 35 ps at FF on the same layouts.
+set input_port_margin 10.0
+set input_ends {}
+foreach end [find_timing_paths -from [all_inputs] -path_delay max -group_path_count 100000 -endpoint_path_count 1 \
+        -slack_max [expr {$setup_target + $input_port_margin}]] {
+    set name [get_full_name [$end pin]]
+    if {[llength [get_pins -quiet $name]] && $name ni $input_ends} {
+        lappend input_ends $name
+    }
+}
+puts "setup ends from input ports under [expr {$setup_target + $input_port_margin}] ps: [llength $input_ends]"
+set input_port_swaps 0
+if {[llength $input_ends]} {
+    set input_port_swaps [threshold_repair max [expr {$setup_target + $input_port_margin}] $hold_target $swap_rounds \
+        [get_pins $input_ends]]
+}
+puts "threshold swaps for the setup margin at input ports: $input_port_swaps"
+report_scenes ${eco_output}_inputs
 
 set masters {}
 foreach inst [$block getInsts] {

@@ -215,7 +215,9 @@ proc slew_violations {} {
     set found {}
     foreach line [split $text \n] {
         if {[regexp {^(\S+)\s+([-0-9.]+)\s+([-0-9.]+)\s+([-0-9.]+) \(VIOLATED\)} $line -> pin limit slew slack]} {
-            if {[llength [get_pins -quiet $pin]] && $pin ni [lmap item $found {lindex $item 0}]} {
+            # a driver over its limit is listed with its loads, and a buffer goes before a load
+            if {[llength [get_pins -quiet $pin]] && [get_property [get_pins $pin] direction] eq "input"
+                    && $pin ni [lmap item $found {lindex $item 0}]} {
                 lappend found [list $pin $limit $slew]
             }
         }
