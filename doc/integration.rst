@@ -416,14 +416,16 @@ between the top's and the tile's mean clock arrivals. The tile is therefore
 timed with 470 ps outside its bank port and 420 ps outside its row pins
 (Specification, Tile port budgets). Its input hold budgets are -40 ps on
 ``ub_rdata`` and 0 ps on the command inputs, taken from the margins measured
-on the routed top.
+on the routed top and derived again on the layouts of 8255e85, where a bank
+budget of -25 ps was built and not kept (Specification, Tile port budgets).
 
 Known weaknesses
 ----------------
 
-The figures are from the routed layouts that the flow of commit 8255e85
-built, release 1.1. Both levels pass their whole sign-off runs and their
-release bars there.
+The figures are from the routed layouts that the flow of commit 11ba115
+built, release 1.1. Both levels pass their whole sign-off runs there, and
+the tile its release bars (the top's were being run again), and the project's flat timing across both levels
+passes.
 
 .. list-table::
    :header-rows: 1
@@ -432,15 +434,14 @@ release bars there.
      - Figure
      - Effect on integration
    * - Flat timing across both levels, port paths
-     - setup -4.4 ps at SS (capture; func -4.1, bist -3.8) on ``dma_data``
-       inputs into the FIFO's skid registers. Hold +3.9 ps at FF, register
-       paths +5.6 ps at SS, port registers within 28.4 ps (SS) and
-       16.0 ps (FF) of their mean
+     - setup +5.4 ps at SS, hold +4.3 ps at FF; the top's ECO left no
+       path from an input port under 13 ps in its last pass
      - flat timing counts the port budgets from a tile register whose late
-       arrival at SS is 6.8 ps after that of the top register that the
-       top's sign-off counts from, so these inputs have about 5 ps less
-       than their budget if the chip times the block flat (run record
-       "Lockup latches on the port registers' time, flat port budgets")
+       arrival at SS is 7.1 ps after that of the top register that the
+       top's sign-off counts from (layouts of 8255e85); the top's ECO
+       holds its input paths 10 ps over its target for it, a margin fixed
+       from one layout's measure (run record "Tile budgets and ECO margins
+       from the measured margins")
    * - Top's port-register skew in sign-off
      - 22.2 ps (SS), 29.6 ps (TT), 38.0 ps (FF) from the mean against
        50 ps; the latest are the scan lockup latches at the north edge
@@ -448,14 +449,15 @@ release bars there.
        10 ns
    * - Tile timing model against flat timing
      - the model carries no derates on the tile's inner clock and data; on
-       ``ub_rdata`` into tile 5 flat timing read 22.8 ps less than the
-       top's sign-off on the 84009f3 layouts
-     - the top's ECO holds its setup ends at tile input pins 25 ps over
-       its target, and keeps 25 ps of hold where it takes a delay cell out
-       there; elsewhere hold at tile pins has the ECO's 1.5 ps target. The
-       margin is a constant, not derived per pin. On 8255e85 the tile input
-       pins have at least 68.8 ps of setup (SS) and 39.5 ps of hold (FF) in
-       the top's sign-off
+       the layouts of 8255e85 flat timing read a tile input's setup up to
+       27.7 ps (``ub_rdata``) and its hold up to 11.7 ps below the top's
+       sign-off
+     - the top's ECO holds its setup ends at tile input pins 30 ps over
+       its target, and keeps 30 ps of hold where it takes a delay cell out
+       there; elsewhere hold at tile pins has the ECO's 1.5 ps target and
+       what the tiles' hold budgets leave (29.3 ps flat at the bank inputs
+       on 8255e85). The margin is one figure for all tile pins, from the
+       largest gap measured
    * - Size
      - 291,416 routed cells and macros (319,381 instances with taps)
        against about 224,000
@@ -474,8 +476,8 @@ release bars there.
      - open point for the chip (see `Array geometry`_)
 
 The port paths into and out of the top's own registers meet their budgets
-with a few ps to spare (run record "Lockup latches on the port registers'
-time, flat port budgets").
+with a few ps to spare (run record "Tile budgets and ECO margins from the
+measured margins").
 Their windows are narrow because the clock reaches the port registers of
 both levels about 0.82 ns after the root at SS, and a port budget shares no clock path with its
 reference register, so the 5% derates take about 82 ps of every port

@@ -4,21 +4,39 @@ Release notes
 Release 1.1
 -----------
 
-Release 1.1 is commit 05d3404, the second hand-off, with the RTL still
-frozen at commit 322575b. On the layouts that its flow builds (that of
-commit 8255e85) both levels are signed off: the tile's and the top's whole
-sign-off runs and their release bars end in SIGNOFF PASS. The project's
-flat timing across both levels passes hold (+3.9 ps at FF), register paths
-(+5.6 ps at SS) and the port registers' spread (28.4 ps at SS and 16.0 ps
-at FF, against 30 ps), and misses port setup at SS by 4.4 ps on ``dma_data``
-inputs into the FIFO's skid registers. The size target is missed (291,416
-routed cells and macros against about 224,000). Both are listed in
-``signoff/pending`` and in the Integration notes (Known weaknesses).
-``make signoff`` was not run from a clean checkout of the release commit.
+Release 1.1 is commit 11ba115, the second hand-off, with the RTL still
+frozen at commit 322575b. On the layouts that its flow builds both levels
+are signed off: the tile's and the top's whole sign-off runs and the
+tile's release bars end in SIGNOFF PASS (the top's release bars were being
+run again). The project's flat timing across both
+levels passes: port and register paths meet setup at SS (+5.4 ps) and hold
+at FF (+4.3 ps), and the port registers of both levels lie within 28.4 ps
+(SS) and 16.0 ps (FF) of their mean, against 30 ps. The size target is
+missed (291,416 routed cells and macros against about 224,000), as listed
+in ``signoff/pending`` and in the Integration notes (Known weaknesses).
+
+Release 1.1 was first named at commit 05d3404, whose layouts missed flat
+port setup by 4.4 ps at SS and whose tiles' budgets had not been derived
+again from the margins of the new clock tree. Commit 11ba115 replaces it;
+its tile and its top up to the fill stage are those of 05d3404.
 
 Changes
 ~~~~~~~
 
+- The sign-off view ECO holds setup ends of paths from the top's input
+  ports 10 ps over its target, by threshold swaps within the hold target.
+  Flat timing counts the port budgets from a tile register that arrives
+  7.1 ps (SS) after the top register that the top's sign-off counts from,
+  and had missed ``dma_data`` setup by 4.4 ps for it.
+- The tile-pin margin of the ECO is 30 ps, the largest gap measured pin by
+  pin between flat timing and the top's sign-off on the tile's model
+  (27.7 ps, ``ub_rdata``). The step that takes surplus delay cells out
+  before a tile pin puts a cell back where its loads' slew would reach
+  250 ps, and the ECO's slew repair lists only load pins.
+- The tiles' input hold budgets were derived again from the measured
+  margins. A bank budget of -25 ps was built and not kept: the top then
+  put slower delay cells before the tile pins, and its ECO did not finish
+  taking the surplus out. The budgets stay at -40 ps and 0 ps.
 - Each group of the top's scan lockup latches has a leaf of its own, one
   to three levels higher in its slot's tree, so that the latches open on
   their slot's time: sign-off clocks a latch at its falling edge, which the
@@ -27,9 +45,9 @@ Changes
   mean, against 50 ps); they now lie within 38.0 ps.
 - The sign-off view ECO runs a fourth pass, which gives a register whose
   setup end is still short a clock stage of its own (three BIST result
-  registers), and holds setup ends at the tiles' input pins 25 ps over its
-  target for the tile model's missing derates, taking out delay cells that
-  hold no longer needs there.
+  registers), and holds setup ends at the tiles' input pins 25 ps (now
+  30 ps) over its target for the tile model's missing derates, taking out
+  delay cells that hold no longer needs there.
 - Flat timing reads port budgets as sign-off reads them, from the
   reference pin's late arrival for ``-max`` and early arrival for ``-min``
   with no common-path credit, and names its reference pins.

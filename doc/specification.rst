@@ -788,7 +788,10 @@ sign-off's parasitics, mode ``func``, one corner a session, with each
 tile's port registers at its pin arrival plus the inner latency of its
 timing model and each pin taken midway between its early and late arrival,
 a lockup latch at its opening edge (run record "Lockup latches on the port
-registers' time, flat port budgets"). The top's port registers are those
+registers' time, flat port budgets"). The layouts of 11ba115 have the same
+clock cells and clock wires: their ECO passes ran again from the same fill
+stage, placed the same clock stages and differ from those of 8255e85 in
+data cells only. The top's port registers are those
 that its ports reach, scan outputs included (2,468, the count of
 sign-off's port-skew check in ``func``). The last column is flat timing's
 reading of both levels, which leaves the scan ports and so the lockup
@@ -991,13 +994,37 @@ that 100 ps of hold at FF would take three times over at SS, so these keep
 
 The tile's timing views carry no derates on its inner clock and data, so a
 setup or hold check at a tile pin reads better on the model than flat, by
-5% of the inner clock and data paths (22.8 ps on one bank input of the
-84009f3 layouts). The top's sign-off view ECO therefore holds setup ends at
-tile input pins 25 ps over its target and keeps 25 ps of hold where it takes
-a delay cell out before a tile pin. On the routed top of 8255e85 the tile
-inputs have at least 68.8 ps of setup at SS and 39.5 ps of hold at FF (run
-record "Lockup latches on the port registers' time, flat port budgets");
-the input budgets above were not derived again from these margins.
+5% of the inner clock and data paths. Read pin by pin on the routed layouts
+of the flow of 8255e85, flat timing had each tile input's setup at most
+27.7 ps (``ub_rdata``), 21.6 ps (``scan_down_in``) and 15.2 ps
+(``cmd_in_data``) below the top's sign-off, and its hold at most 11.7 ps
+below. The top's sign-off view ECO therefore holds setup ends at tile input
+pins 30 ps over its target and keeps 30 ps of hold where it takes a delay
+cell out before a tile pin. On those layouts the tile inputs had at least
+43.8 ps of setup at SS and 29.3 ps of hold at FF flat (bank inputs), and
+106.9 ps and 39.4 ps (command inputs).
+
+The input hold budgets were derived again from these margins, less a guard
+of 15 ps for the change from one layout to the next: -25 ps on the bank
+inputs. That budget was built and took 461 delay cells out of each tile,
+but the top's repair, which reads hold at the tile pins on its own timing,
+then put slower delay cells before the tile pins, and the ECO did not
+finish taking the surplus out (run record "Tile budgets and ECO margins
+from the measured margins"). The budgets therefore stay at -40 ps and 0 ps.
+The command inputs' 0 ps pairs with the command outputs' 0 ps across the
+channel. The setup budgets stay too: the top met them with 43.8 ps (bank)
+and 85.3 ps (command) to spare flat, and the tile met them at its own
+sign-off.
+
+The top's port budgets count from the register nearest the mean clock
+arrival. The top's sign-off finds it among the top's registers and flat
+timing among those of both levels, whose mean the tiles' registers set. The
+top's registers come about 5.5 ps (SS) and 3.8 ps (FF) before the tiles' on
+average, so flat timing's reference arrives late 7.1 ps after the top's at
+SS and every input port has that much less setup flat. The top's ECO holds
+setup ends of paths from input ports 10 ps over its target for this; a
+latency stage (15 to 30 ps) is too coarse to move the top's mean by a few
+ps.
 
 A scan segment leaves its tile through a lockup latch that opens on the
 falling edge, 500 ps into the cycle. The output side keeps
@@ -1009,7 +1036,7 @@ Size
 ----
 
 The tables count instances by origin, taken from the routed netlists and
-DEFs by ``scripts/placed_breakdown.tcl``, at the final layouts of the flow of commit 8255e85 (run record "Lockup latches on the port registers' time, flat port budgets"). Nothing is padded and no function is cut
+DEFs by ``scripts/placed_breakdown.tcl``, at the final layouts of the flow of commit 8255e85 (run record "Lockup latches on the port registers' time, flat port budgets"), and the same on those of 11ba115. Nothing is padded and no function is cut
 to meet the specification's size. ``INSTR_QUEUE_DEPTH`` is 8, the least of
 its range. Each queue entry holds 46 bits and costs about 160 synthesized
 cells, so every larger depth moves the total further from 224,000.

@@ -593,6 +593,62 @@ with the routed, extracted layout (hold at FF). Synthesis rows give no timing, b
      - 0
      -
      - Lockup latches on the port registers' time, flat port budgets
+   * - ``make signoff`` from a clean checkout
+     - 921eed8 (release 1.1 at 05d3404 and its records)
+     - every level from RTL, both whole sign-off runs SIGNOFF PASS, flat
+       port setup -4.4 ps, size target missed; 10,909 s, exit 2
+     - +2.7
+     - 0
+     - +3.9
+     - 0
+     - 0
+     -
+     - Lockup latches on the port registers' time, flat port budgets
+   * - tile and top, bank hold budget of -25 ps
+     - trial on 97050c5, not kept
+     - tile rebuilt (1,915 delay cells against 2,376) and the top from
+       synthesis; stopped in the top's first ECO pass after 30 minutes
+     -
+     -
+     -
+     -
+     -
+     -
+     - Tile budgets and ECO margins from the measured margins
+   * - top, input-port margin of 10 ps, tile-pin margin of 30 ps, four
+       sign-off view ECO passes from the fill stage of 05d3404
+     - 11ba115
+     - final, sign-off's slack check on the final layout
+     - +10.8
+     - 0
+     - +4.3
+     -
+     -
+     -
+     - Tile budgets and ECO margins from the measured margins
+   * - top sign-off (final)
+     - 11ba115
+     - whole run, SIGNOFF PASS, recorded; port registers 21.8 ps (SS) and
+       37.9 ps (FF) from their mean
+     - +10.8
+     - 0
+     - +4.3
+     - 0
+     - 0
+     -
+     - Tile budgets and ECO margins from the measured margins
+   * - flat timing, both levels
+     - 11ba115
+     - ``make flat-timing``, sign-off's parasitics of both final layouts:
+       all met, port registers 28.4 ps (SS) and 16.0 ps (FF) from their
+       mean
+     - +5.4
+     - 0
+     - +4.3
+     -
+     -
+     -
+     - Tile budgets and ECO margins from the measured margins
 
 The tile's area is its placed cell area in a core of 8,748 um2 (8,573 um2 for the tile of 294 rows). The top's is
 the placed area of its cells, macros and tiles, 70% of its core.

@@ -24,15 +24,15 @@ sds,core_area_um2,177240
 sds,die_area_um2,180742
 sds,excepted_endpoints,2546
 sds,exceptions,78
-sds,hold_slack_ns,0.003881
+sds,hold_slack_ns,0.004325
 sds,max_delays_ns,36
 sds,multicycles,3
 sds,period_ns,1
-sds,power_mw,234.433
-sds,setup_slack_ns,0.002706
+sds,power_mw,234.438
+sds,setup_slack_ns,0.010827
 sds,synth_cells,16830
 sds,timed_endpoints,102802
-sds,wire_length_um,1.71831e+06
+sds,wire_length_um,1.71846e+06
 sds_tile,bench_bist_reset_after_start_refused,1
 sds_tile,bench_bist_start_while_busy_refused,0
 sds_tile,bench_bist_stuck_macro,9

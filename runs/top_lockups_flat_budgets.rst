@@ -336,4 +336,14 @@ Not done or not checked
 - The lockups' choice aims 13 ps early for a shortfall of the estimates
   measured on one layout (9.7 to 17.0 ps).
 - The tiles' input budgets were not derived again (see above).
-- ``make signoff`` from a clean checkout had not ended when this record was written.
+- ``make signoff`` from a clean checkout had not ended when this record was
+  written. It ran on a clean clone of 921eed8 (05d3404 and these records)
+  in 10,909 s: both whole sign-off runs SIGNOFF PASS, flat timing -4.4 ps
+  as above, ``bist``, ``capture``, ``chains``, ``chains-final`` and
+  ``fourstate-final`` passing, ``final-targets`` failing on the size; exit
+  status 2. Its ECO reports and sign-off views matched this build's. The
+  lock check was not applicable there, since the clone lay outside the
+  project's folder.
+- The flat reference register's offset and the tiles' budgets were taken
+  up in the run record "Tile budgets and ECO margins from the measured
+  margins".
