@@ -423,8 +423,8 @@ Known weaknesses
 ----------------
 
 The figures are from the routed layouts that the flow of commit 11ba115
-built, release 1.1. Both levels pass their whole sign-off runs there, and
-the tile its release bars (the top's were being run again), and the project's flat timing across both levels
+built, release 1.1. Both levels pass their whole sign-off runs and their
+release bars there, and the project's flat timing across both levels
 passes.
 
 .. list-table::

@@ -6,14 +6,18 @@ Release 1.1
 
 Release 1.1 is commit 11ba115, the second hand-off, with the RTL still
 frozen at commit 322575b. On the layouts that its flow builds both levels
-are signed off: the tile's and the top's whole sign-off runs and the
-tile's release bars end in SIGNOFF PASS (the top's release bars were being
-run again). The project's flat timing across both
+are signed off: the tile's and the top's whole sign-off runs and their
+release bars end in SIGNOFF PASS. The project's flat timing across both
 levels passes: port and register paths meet setup at SS (+5.4 ps) and hold
 at FF (+4.3 ps), and the port registers of both levels lie within 28.4 ps
 (SS) and 16.0 ps (FF) of their mean, against 30 ps. The size target is
 missed (291,416 routed cells and macros against about 224,000), as listed
 in ``signoff/pending`` and in the Integration notes (Known weaknesses).
+
+``make signoff`` from a clean checkout of 11ba115 rebuilt the same layouts
+and passed all but the top's routing check, which one of its router
+sessions did not finish: the machine's out-of-memory killer ended it while
+another run shared the machine.
 
 Release 1.1 was first named at commit 05d3404, whose layouts missed flat
 port setup by 4.4 ps at SS and whose tiles' budgets had not been derived

@@ -649,6 +649,30 @@ with the routed, extracted layout (hold at FF). Synthesis rows give no timing, b
      -
      -
      - Tile budgets and ECO margins from the measured margins
+   * - tile and top release bars
+     - 11ba115
+     - ``signoff run --release`` at both levels, SIGNOFF PASS (record
+       check 34 of 34 and 36 of 36)
+     - +10.8
+     - 0
+     - +4.3
+     - 0
+     - 0
+     -
+     - Tile budgets and ECO margins from the measured margins
+   * - ``make signoff`` from a clean checkout
+     - 11ba115
+     - every level from RTL to the same layouts; tile SIGNOFF PASS; top
+       SIGNOFF FAIL on its routing check, one router session ended by the
+       out-of-memory killer; flat timing and checks pass, size missed;
+       12,454 s, exit 2
+     - +10.8
+     - 0
+     - +4.3
+     -
+     -
+     -
+     - Tile budgets and ECO margins from the measured margins
 
 The tile's area is its placed cell area in a core of 8,748 um2 (8,573 um2 for the tile of 294 rows). The top's is
 the placed area of its cells, macros and tiles, 70% of its core.

@@ -308,10 +308,12 @@ The release bars (``make release``) on the same build folder:
    sds_tile  SIGNOFF PASS sds_tile: 28 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults
              setup +35.3 ps, hold +6.3 ps, record 34 of 34 items passed
 
-The top's release run was stopped by the machine's memory limit while four
-other runs shared it (the kernel ended its sign-off process), and was
-started again alone beside the clean ``make signoff`` below; it had not
-ended when this was written.
+   sds       SIGNOFF PASS sds: 31 passed; not applicable: frozen, antenna, faults
+             setup +10.8 ps, hold +4.3 ps, record 36 of 36 items passed
+
+The top's first release run was ended by the kernel's out-of-memory killer
+while four other runs shared the machine; the second, beside the clean
+``make signoff`` below only, passed as above.
 
 The project's checks on the final netlists passed: ``make chains``,
 ``chains-final`` (32 chains, 86,919 flops and 544 lockup latches traced and
@@ -340,11 +342,27 @@ by a few pixels, the segments and the clock network not at all.
 ``make signoff`` from a clean checkout
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-``make signoff`` runs on a clean clone of 11ba115 with an empty home
-folder. Its tile's whole run ended in SIGNOFF PASS (27 passed; the lock
-check is not applicable outside the project's folder); the rest had not
-ended when this was written. Local CI (``.ci/run`` on a clean clone of
-11ba115, empty home folder) passed its 7 steps in 1,036 s.
+``make signoff`` ran on a clean clone of 11ba115 with an empty home folder,
+in 12,454 s, and ended with exit status 2. It rebuilt both levels from RTL
+to the same layouts, byte for byte (``final.def`` and ``final.v`` of both
+levels), and:
+
+- the tile's whole run: SIGNOFF PASS (27 passed; the lock check is not
+  applicable outside the project's folder);
+- the top's whole run: SIGNOFF FAIL, 29 passed, the routing check in error
+  (``openroad exited with -9`` in one router session). The kernel's
+  out-of-memory killer ended that session while the top's release run
+  shared the machine; the clean run's processes had been marked to be
+  ended first, to keep the release run. Its slack check read setup
+  +10.8 ps and hold +4.3 ps, as in the project's folder, where the whole
+  run on the same layout passed every check, routing included;
+- flat timing, ``bist``, ``capture``, ``fourstate-final``, ``chains`` and
+  ``chains-final``: pass, with the figures above; ``final-targets``: fails
+  on the size.
+
+The clean run was not repeated with the machine to itself. Local CI
+(``.ci/run`` on a clean clone of 11ba115, empty home folder) passed its 7
+steps in 1,036 s.
 
 Not done or not checked
 -----------------------
