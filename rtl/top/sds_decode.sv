@@ -40,8 +40,8 @@ module sds_decode (
     logic        take_matmul;
     logic        take_load;
 
-    logic        matmul_valid_q;
-    logic [41:0] matmul_cmd_q;
+    logic [1:0]  matmul_count_q;
+    logic [41:0] matmul_cmd_q [2];
     logic [1:0]  load_count_q;
     logic        load_fp8_q [2];
     logic [1:0]  unclaimed_q;
@@ -89,24 +89,30 @@ module sds_decode (
     end
 
     assign illegal     = head_valid & (cause != 3'd0);
-    assign take_matmul = head_valid & ~illegal & ~is_load & ~matmul_valid_q;
-    assign take_load   = head_valid & ~illegal & is_load & (load_count_q != 2'd2);
+    assign take_matmul = head_valid & ~illegal & ~is_load & (~matmul_count_q[1] | matmul_taken);
+    assign take_load   = head_valid & ~illegal & is_load & (load_count_q != 2'd2 | load_taken);
     assign head_pop    = illegal | take_matmul | take_load;
 
-    // matmul issue slot
+    // matmul issue queue
+    // Two entries, and a new command enters in the cycle in which the
+    // sequencer takes one, so that commands of one vector start back to back
+    // and a weight load behind them is decoded in time.
     always_ff @(posedge clk) begin
         if (rst) begin
-            matmul_valid_q <= 1'b0;
-        end else if (take_matmul) begin
-            matmul_valid_q <= 1'b1;
-        end else if (matmul_taken) begin
-            matmul_valid_q <= 1'b0;
+            matmul_count_q <= 2'd0;
+        end else begin
+            matmul_count_q <= matmul_count_q + {1'b0, take_matmul} - {1'b0, matmul_taken};
         end
     end
 
     always_ff @(posedge clk) begin
+        if (matmul_taken && matmul_count_q[1]) begin
+            matmul_cmd_q[0] <= matmul_cmd_q[1];
+        end else if (take_matmul && (matmul_count_q == 2'd0 || matmul_taken)) begin
+            matmul_cmd_q[0] <= fields;
+        end
         if (take_matmul) begin
-            matmul_cmd_q <= fields;
+            matmul_cmd_q[1] <= fields;
         end
     end
 
@@ -153,8 +159,8 @@ module sds_decode (
         end
     end
 
-    assign matmul_valid = matmul_valid_q;
-    assign matmul_cmd   = matmul_cmd_q;
+    assign matmul_valid = matmul_count_q != 2'd0;
+    assign matmul_cmd   = matmul_cmd_q[0];
     assign load_valid   = load_count_q != 2'd0;
     assign load_fp8     = load_fp8_q[0];
     assign load_count   = load_count_q;
