@@ -14,7 +14,7 @@ PYTHON_EXE ?= python3
 # The top's views are written from the tile views that it was built on.
 TOP_VIEW_WORK := $(VIEWS_WORK)/sds
 TOP_VIEW_TILE := $(VIEWS_TILE)/views
-TOP_VIEW_INPUTS = $(VIEWS_TOP)/17_final.odb $(VIEWS_TOP)/final.spef flow/sds/views.tcl $(TOP_FLOW) $(FAKERAM_LIB) \
+TOP_VIEW_INPUTS = $(VIEWS_TOP)/17_final.odb $(VIEWS_TOP)/final.spef flow/sds/views.tcl scripts/model_margin.tcl $(TOP_FLOW) $(FAKERAM_LIB) \
     $(foreach view,sds_tile.lef sds_tile_SS.lib sds_tile_TT.lib sds_tile_FF.lib,$(TOP_VIEW_TILE)/$(view))
 
 # top_view FILE CORNER AFTER: one session, which starts only after AFTER, so

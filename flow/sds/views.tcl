@@ -21,11 +21,15 @@ read_liberty $views/sds_tile_$corner.lib
 read_liberty $macro_lib
 read_db $layout/17_final.odb
 
+source scripts/model_margin.tcl
+
 # model constraints, functional mode
 # Driving cells are left out, or the clock ports' driver is counted into
 # every arc of the model. The on-chip derate is left out because the next
-# level derates the model's arcs as its own cells. The fifo macros' derate
-# stays, since it stands in for the corners that their typical view lacks.
+# level derates the model's delay arcs as its own cells, and added to its
+# input checks below. The fifo macros' derate stays, since it stands in for
+# the corners that their typical view lacks.
+set dropped_lines {}
 set model_sdc $build/sds_$corner.sdc
 set source [open $sdc_func]
 set channel [open $model_sdc w]
@@ -34,6 +38,7 @@ foreach line [split [read $source] \n] {
         continue
     }
     if {[regexp {^\s*set_timing_derate\s} $line] && ![string match *get_lib_cells* $line]} {
+        lappend dropped_lines $line
         continue
     }
     puts $channel $line
@@ -47,3 +52,4 @@ read_sdc $model_sdc
 set_propagated_clock [all_clocks]
 
 write_timing_model -library_name sds_$corner -cell_name sds $build/sds_$corner.lib
+add_model_margins $build/sds_$corner.lib $dropped_lines $build/sds_${corner}_margins.rpt
