@@ -131,6 +131,8 @@ reason = "fail mask and first failing address are stable once done or refused is
 
 [power]
 mode = "func"
+# each fifo macro draws 5 mW on top of its Liberty power (Specification, Power grid)
+macro_mw.fakeram7_256x256 = 5.0
 # bump sources: nine points on the M9 fingers under each 16 um pad of the 50 um grid, a copy of what the top's
 # power-grid stage (flow/sds/5_pdn.tcl) writes; make bump-sources checks the copy, scripts/bump_sources.py write renews it
 # bump sources begin
