@@ -25,6 +25,8 @@ help:
 	@echo "make top-timing     placed timing of the top in every mode"
 	@echo "make top-ir         static IR estimate of the floorplanned top grid"
 	@echo "make top-early      early sign-off of the placed top"
+	@echo "make top-targets    check of the placed top against the floorplan and scan targets"
+	@echo "make top-targets-bad the same check on a top with one macro turned, which must fail"
 	@echo "make top-gds        top clock trunk and tree, routing and GDS on the routed tile"
 	@echo "make top-arrivals   clock arrival at every port register after the tree"
 	@echo "make top-signoff    whole sign-off run of the routed top"
@@ -284,7 +286,7 @@ pictures-routed: $(TOP)/final.def $(TILE)/final.def
 
 # continuous integration
 # every step runs, and the last line counts the passed and failed ones
-CI_STEPS := ci-lock ci-sources-tile ci-sources-top ci-tile top-early fourstate chains
+CI_STEPS := ci-lock ci-sources-tile ci-sources-top ci-tile top-early top-targets top-targets-bad fourstate chains
 
 .PHONY: ci
 ci:

@@ -209,6 +209,26 @@ top-timing: $(foreach mode,$(TOP_MODES),$(TOP)/reports/9_timing_$(mode).rpt)
 top-early: $(TOP_PLACED).def
 	signoff run signoff/sds.toml --early $(TOP_PLACED).def
 
+# floorplan and scan targets of the placed top
+# top_targets DEF LOG
+top_targets = env CHECK_DEF=$(1) CHECK_CHAINS=$(TOP)/scan_chains_top.txt CHECK_TILE_CHAINS=$(TILE)/scan_chains.txt \
+    CHECK_TILE_LEF=$(TOP_VIEWS)/sds_tile.lef openroad -no_splash -exit -threads 1 scripts/check_top_targets.tcl > $(2) 2>&1
+
+.PHONY: top-targets top-targets-bad
+top-targets: $(TOP_PLACED).def $(TOP)/scan_chains_top.txt $(TILE)/scan_chains.txt
+	@$(call top_targets,$(TOP_PLACED).def,$(TOP)/logs/targets.log) || { grep -v '^\[INFO' $(TOP)/logs/targets.log; exit 1; }
+	@grep -v '^\[INFO' $(TOP)/logs/targets.log
+
+# a west-column macro turned to R0 must fail on its orientation
+top-targets-bad: $(TOP_PLACED).def $(TOP)/scan_chains_top.txt $(TILE)/scan_chains.txt
+	@mkdir -p $(TOP)/targets_bad
+	@tclsh tests/cases/targets_flip_macro.tcl $(TOP_PLACED).def 2 0 N $(TOP)/targets_bad/flipped.def
+	@if $(call top_targets,$(TOP)/targets_bad/flipped.def,$(TOP)/targets_bad/targets.log); then \
+	    echo "top-targets-bad: the check passed a turned macro"; exit 1; fi
+	@grep -q '^FAIL macro group 2 member 0 at .* R0, the floorplan gives .* MY' $(TOP)/targets_bad/targets.log \
+	    || { grep -v '^\[INFO' $(TOP)/targets_bad/targets.log; echo "top-targets-bad: the check failed, but not on the orientation"; exit 1; }
+	@echo "top-targets-bad: failed on the turned macro as it must"
+
 .PHONY: clean-top
 clean-top:
 	rm -rf $(TOP)
