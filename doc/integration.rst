@@ -219,15 +219,15 @@ running BIST to finish.
 Test access
 -----------
 
-The TAP (``tck``, ``trst_n``, ``tms``, ``tdi``, ``tdo``) follows IEEE 1149.1
-with a 4-bit instruction register. IDCODE (0x2) reads 0x15D5_0001. Memory BIST
-is started by an Update-DR of MBIST_CTRL (0x8) with the start bit and a
-16-bit macro enable mask, and read through MBIST_STATUS (0x9) once done or
-refused is set. A run takes 2,560 ``core_clk`` cycles. BIST is refused unless
-the block is idle, so the chip stops instructions and DMA and lets the FIFO
-drain first. When a start request reaches the core, ``instr_ready`` and
-``dma_ready`` are low for one cycle while the start is decided, whether it is
-then taken or refused.
+The TAP controller (``tck``, ``trst_n``, ``tms``, ``tdi``, ``tdo``) has a
+4-bit instruction register (Interface specification, TAP and memory BIST).
+IDCODE (0x2) reads 0x15D5_0001. Memory BIST is started by an Update-DR of
+MBIST_CTRL (0x8) with the start bit and a 16-bit macro enable mask, and read
+through MBIST_STATUS (0x9) once done or refused is set. A run takes 2,560
+``core_clk`` cycles. BIST is refused unless the block is idle, so the chip
+stops instructions and DMA and lets the FIFO drain first. When a start
+request reaches the core, ``instr_ready`` and ``dma_ready`` are low for one
+cycle while the start is decided, whether it is then taken or refused.
 
 Scan uses ``test_mode``, ``scan_en``, ``scan_in[31:0]`` and
 ``scan_out[31:0]``. ``test_mode`` is 1 in shift and capture and changes only

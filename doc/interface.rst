@@ -43,10 +43,10 @@ count of ``ring_clk`` cycles in this document counts ``core_clk`` cycles.
    * - ``core_rst_n``
      - 64 ns with ``core_clk`` and ``ring_clk`` running
      - clears the instruction queue, decode, weight queue, sequencer, FIFO
-       pointers (the FIFO is then empty), DMA skid buffer, error counter,
-       BIST controller and status, and every tile's command queue and
-       valid lines. ``wl_valid`` and every ``row_valid`` fall. A ring access
-       in progress completes with the error flag.
+       pointers (the FIFO is then empty), DMA skid buffer, error counter
+       and cause, SCRATCH, BIST controller and status, and every tile's
+       command queue and valid lines. ``wl_valid`` and every ``row_valid``
+       fall. A ring access in progress completes with the error flag.
    * - ``ring_rst_n``
      - 64 ns with ``core_clk`` and ``ring_clk`` running
      - clears the ring node's buffers, packet state and handshake. Core
@@ -62,7 +62,9 @@ their own domain, for assertion and release alike, so a reset takes effect on
 a clock edge and never part-way through a cycle. Every ready output falls on
 the edge at which its domain's internal reset asserts. A transfer accepted
 before that edge is accepted by logic that is not yet in reset, and is then
-cleared by it. ``instr_ready`` and ``dma_ready`` rise no later than 6
+cleared by it. A flit on ``ring_out`` in the cycle in which the ring's
+internal reset asserts can still be taken, so a ring reset can end a packet
+after its header. ``instr_ready`` and ``dma_ready`` rise no later than 6
 ``core_clk`` cycles after ``core_rst_n`` rises, and ``ring_in_ready`` no later
 than 6 ``ring_clk`` cycles after ``ring_rst_n`` rises. The TAP's flops are
 cleared asynchronously by ``trst_n`` itself.
@@ -192,7 +194,7 @@ Top ports
      - in, in, in, in, out
      - 1 each
      - tck
-     - IEEE 1149.1 test access port
+     - TAP controller, see `TAP and memory BIST`_
    * - ``test_mode``
      - in
      - 1
@@ -446,6 +448,10 @@ the weight queue is full, decode waits at a ``WEIGHT_LOAD``. Because of cause
 6, the tile in the array's shadow registers is then always claimed by a
 decoded swap, so the wait ends.
 
+``instr_ready`` is low only while the instruction queue is full, while the
+core reset is asserted, in the BIST claim cycle and while BIST owns the
+macros.
+
 Weight FIFO
 -----------
 
@@ -460,11 +466,11 @@ its second.
 One group is read a cycle, and a read takes priority. A DMA half line whose
 group is read in the cycle in which it would be written waits for the next
 cycle. ``dma_ready`` comes from a register, and a two-entry skid buffer takes
-the beat that arrives while it falls. ``dma_ready`` is low while the FIFO and
-skid buffer together hold 2048 half lines, while BIST owns the macros, while
-the core reset is asserted, and in the cycle after one in which a half line
-waited for a read while another was accepted (the skid buffer then holds
-two).
+the beat that arrives while it falls. ``dma_ready`` is low only while the
+FIFO and skid buffer together hold 2048 half lines, while the core reset is
+asserted, in the BIST claim cycle, while BIST owns the macros, and in the
+cycle after one in which a half line waited for a read while another was
+accepted (the skid buffer then holds two).
 
 Weight loads
 ~~~~~~~~~~~~
@@ -498,10 +504,17 @@ has reached that row. The sequencer times this from the start of the load, so
 a swap need not wait for ``wl_last`` before it issues, and no row goes idle
 when the tile is loaded in time.
 
+Loads and swaps start as soon as these rules allow. Where rule 1 decides, a
+load's first beat is on ``wl_*`` 8 cycles after its tile's last half line is
+accepted, and where rule 3 decides, exactly WL_GUARD cycles after the
+previous swap was on ``row_swap[0]``. Where its tile decides, a swap is on
+``row_swap[0]`` in cycle T + 1 + ``LOADER_LATENCY`` exactly.
+
 Command starts
 ~~~~~~~~~~~~~~
 
-``MATMUL`` commands start in order. A command starts no earlier than the
+``MATMUL`` commands start in order. The latency from an instruction's
+acceptance to its start is free. A command starts no earlier than the
 cycle in which the previous one has finished in tile 0, so tile 0 is never
 given two at once. At most 8 commands start in any 32 consecutive cycles,
 which is the depth of each tile's command queue. Full rate holds for every
@@ -539,12 +552,13 @@ header flit (``head`` set) and one data flit.
 A request whose destination equals ``ring_node_id`` is executed. The
 response goes to the request's source, with the source set to
 ``ring_node_id``, the write bit and address copied, and its data flit holding
-the read data (or the write data for a write). A response addressed to this
-node is dropped. Every other packet passes with one cycle of latency per flit.
-A data flit that does not follow a header is dropped, so a node that leaves
-reset in mid-packet resynchronizes on the next header. A header that follows
-a header ends the first packet without data, and the first one is dropped if
-it is addressed to this node.
+the read data (or the write data for a write). Header bits not listed are 0
+in a response. A response addressed to this node is dropped. Every other
+packet passes with one cycle of latency per flit. A data flit that does not
+follow a header is dropped, so a node that leaves reset in mid-packet
+resynchronizes on the next header. A header that follows a header ends the
+first packet without data, and the first one is dropped if it is addressed to
+this node.
 
 The node serves one access at a time. A request for this node that arrives
 while an access is outstanding waits at the head of the node's input buffer,
@@ -554,14 +568,17 @@ ahead of further passing traffic.
 
 A register access crosses to ``core_clk`` as a four-phase request and
 acknowledge through 2-flop synchronizers, with address and data held stable
-while the request is high. An access made while the core is in reset, or
-interrupted by a core reset, completes with the error flag and read data 0.
-After either reset, each side accepts a new request only after it has seen
-the other side's request or acknowledge low. A response to an access that
-ended with the error flag carries read data 0, or the write data for a write.
-A write that a core reset interrupts may already have taken effect. The ring
-node sees the core in reset from the assertion until about 3 ``core_clk``
-plus 2 ``ring_clk`` cycles after ``core_rst_n`` rises.
+while the request is high. The node sees each edge of ``core_rst_n`` through
+the core's 3-flop reset synchronizer and its own 2-flop synchronizer on
+``ring_clk``, in a window from 2 to 4 ``core_clk`` cycles plus 1 to 3
+``ring_clk`` cycles after the edge. An access that the node takes between the
+window of the falling edge and that of the rising edge, or that a core reset
+interrupts, completes with the error flag. One that it takes inside either
+window may or may not. After either reset, each side accepts a new request
+only after it has seen the other side's request or acknowledge low. A
+response to an access that ended with the error flag carries read data 0, or
+the write data for a write. A write that a core reset interrupts may already
+have taken effect.
 
 .. list-table::
    :header-rows: 1
@@ -577,9 +594,12 @@ plus 2 ``ring_clk`` cycles after ``core_rst_n`` rises.
    * - 1
      - STATUS
      - read
-     - 0: instruction queue empty; 1: sequencer idle; 3:2 weight queue
-       entries; 5:4 shadow tile (0 none, 1 loading, 2 loaded); 6: BIST owns
-       the macros; 18:7 FIFO half lines held
+     - 0: instruction queue empty; 1: no decoded ``MATMUL`` waits to be
+       sent to the tiles or is still being sent (n cycles for n vectors),
+       and no weight load is queued or loading, while commands already sent
+       may still run in the tiles; 3:2 weight queue entries; 5:4 shadow
+       tile (0 none, 1 loading, 2 loaded); 6: BIST owns the macros; 18:7
+       FIFO half lines held
    * - 2
      - ERROR_COUNT
      - read, write
@@ -593,16 +613,20 @@ plus 2 ``ring_clk`` cycles after ``core_rst_n`` rises.
      - read, write
      - 32 bits
 
-An address not in the table reads 0, ignores a write, and answers with the
-error flag. If a write clears ERROR_COUNT in the cycle in which an illegal
-instruction is counted, the count becomes 1.
+Bits not listed read 0. A write to a read-only register is ignored and
+answered without the error flag. An address not in the table reads 0, ignores
+a write, and answers with the error flag. If a write clears ERROR_COUNT in the
+cycle in which an illegal instruction is counted, the count becomes 1.
 
 TAP and memory BIST
 -------------------
 
-The TAP follows IEEE 1149.1 with a 4-bit instruction register, which captures
-0b0001. Test-Logic-Reset selects IDCODE. ``tdo`` changes on the falling edge
-of ``tck``.
+The TAP controller, its 4-bit instruction register, BYPASS and IDCODE follow
+IEEE 1149.1. The block has no boundary-scan register, so EXTEST and
+SAMPLE/PRELOAD are not provided and their codes select BYPASS. The
+instruction register captures 0b0001. Test-Logic-Reset selects IDCODE, and
+when reached through ``tms`` it keeps MBIST_CTRL. ``tdo`` changes on the
+falling edge of ``tck``.
 
 .. list-table::
    :header-rows: 1
@@ -640,19 +664,21 @@ a run and reports it as refused, and holds the acknowledge until the request
 falls.
 
 When the core sees a start request it first spends one ``core_clk`` cycle
-deciding, and ``instr_ready`` and ``dma_ready`` are low in that cycle whether
-the start is then taken or refused. BIST starts only when the block is idle: the instruction queue, weight queue
-and DMA skid buffer are empty, no command or weight load is in progress, and
-the FIFO is empty. Otherwise the status shows refused, with done low. A
-started run clears the status and sets busy, runs March C− (⇑w0, ⇑(r0,w1),
-⇑(r1,w0), ⇓(r0,w1), ⇓(r1,w0), ⇑r0 over 256 words of all-zero and all-one
-data) on every enabled macro in parallel, one operation a cycle, then clears
-busy and sets done, 2,563 ``core_clk`` cycles after the acknowledge. A
-refused start also clears the fail mask and address. Each macro compares its own reads, and bit q of the fail
-mask names macro q. The first failing word address is that of the first
-mismatch in any macro, and 0 when none failed. While BIST owns the macros
-``instr_ready`` and ``dma_ready`` are low, and the FIFO is empty afterwards.
-Status fields other than busy are stable once done or refused is set.
+deciding (the claim cycle), and ``instr_ready`` and ``dma_ready`` are low in
+that cycle whether the start is then taken or refused. BIST starts only when
+the block is idle: the instruction queue, weight queue and DMA skid buffer are
+empty, no command or weight load is in progress, and the FIFO is empty.
+Otherwise the status shows refused, with done low. A started run clears the
+status and sets busy, runs March C− (⇑w0, ⇑(r0,w1), ⇑(r1,w0), ⇓(r0,w1),
+⇓(r1,w0), ⇑r0 over 256 words of all-zero and all-one data) on every enabled
+macro in parallel, one operation a cycle, then clears busy and sets done,
+2,563 ``core_clk`` cycles after the acknowledge. A refused start also clears
+the fail mask and address. Each macro compares its own reads, and bit q of the
+fail mask names macro q. The first failing word address is that of the first
+mismatch in any macro, and 0 when none failed. For a run, ``instr_ready``
+and ``dma_ready`` are low for 2,564 cycles from the claim cycle, and the FIFO
+is empty afterwards. Status fields other than busy are stable once done or
+refused is set.
 
 Scan
 ----
@@ -701,8 +727,10 @@ Requests that meet
      - busy is 1 and every other field reads 0, because they are captured
        only once done or refused is set
    * - Update-DR of MBIST_CTRL while a start is still outstanding
-     - the mask and start bit are updated in the TAP; the core uses the
-       mask held when it saw the request
+     - the mask and start bit are updated in the TAP, and the core uses the
+       mask held when it saw the request. A start bit of 0 withdraws a start
+       that the core has not yet seen, which is then neither run nor
+       answered.
    * - start request while a run is in progress
      - not acknowledged until the run ends, then taken as a new start
    * - core reset while a BIST start is outstanding

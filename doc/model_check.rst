@@ -125,7 +125,7 @@ choice given here, and each is proposed for the specification.
   holds fewer than two half lines, and the FIFO and skid buffer together
   hold fewer than their capacity. A half line that waits for a read while
   another is accepted fills the skid buffer, so ``dma_ready`` is low in the
-  next cycle. The specification lists only the full FIFO, BIST and reset.
+  next cycle.
 * A swap ``MATMUL`` may start once its claimed tile's load has started and
   the start will put the swap on ``row_swap[0]`` no earlier than
   ``LOADER_LATENCY`` + 1 cycles after that tile's ``wl_last``. Loads and

@@ -129,8 +129,9 @@ data registers are non-scan flops (``DFFASRHQNx1``) cleared asynchronously by
      - Minimum length
    * - ``core_rst_n``
      - instruction queue, decode, weight queue, sequencer, FIFO pointers (the
-       FIFO is empty afterwards), DMA skid buffer, error counter, BIST
-       controller and status, every tile's command queue and valid lines.
+       FIFO is empty afterwards), DMA skid buffer, error counter and cause,
+       SCRATCH, BIST controller and status, every tile's command queue and
+       valid lines.
        ``wl_*`` stops, and the array's loader must be reset with the block.
      - ring node. A ring access in progress completes once with the error
        flag.
@@ -241,9 +242,12 @@ The queue holds ``INSTR_QUEUE_DEPTH`` instructions (8). An entry keeps the 46
 bits that decode uses (opcode and bits 45:4), not the whole 128. Decode takes
 one instruction a cycle at most, in order. A ``MATMUL`` goes to the command
 issue stage and a ``WEIGHT_LOAD`` goes to the sequencer's two-entry weight
-queue, so a held weight load never holds a ``MATMUL`` behind it. Illegal
-instructions are dropped and counted (Interface specification,
-Instructions).
+queue, so a held weight load never holds a ``MATMUL`` behind it. The issue
+stage holds two ``MATMUL`` commands. It and the weight queue each take an
+entry in the cycle in which the sequencer takes one from them, so commands of
+one vector can start in consecutive cycles. A ``WEIGHT_LOAD`` at which decode
+waits stays in the instruction queue and counts against its depth. Illegal instructions are dropped and counted
+(Interface specification, Instructions).
 
 A weight load is unclaimed from its decode until a swap ``MATMUL`` claims it.
 At most three loads can be unclaimed: two in the weight queue and one in the
@@ -340,13 +344,12 @@ to the BIST state registers and missed timing at the first top placement.
 TAP
 ~~~
 
-The TAP is an IEEE 1149.1 controller with a 4-bit instruction register and the
-instructions ``BYPASS``, ``IDCODE``, ``MBIST_CTRL`` and ``MBIST_STATUS``
-(Interface specification, TAP and memory BIST). An Update-DR of MBIST_CTRL
-with the start bit set raises one request to ``core_clk``. The core samples
-the mask as held data once it sees the synchronized request, and the TAP
-clears its start bit on the acknowledge, so a later core reset cannot start
-BIST again.
+The TAP controller has a 4-bit instruction register and the instructions
+``BYPASS``, ``IDCODE``, ``MBIST_CTRL`` and ``MBIST_STATUS`` (Interface
+specification, TAP and memory BIST). An Update-DR of MBIST_CTRL with the
+start bit set raises one request to ``core_clk``. The core samples the mask
+as held data once it sees the synchronized request, and the TAP clears its
+start bit on the acknowledge, so a later core reset cannot start BIST again.
 
 Reset, scan enable and ring clock
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
