@@ -133,7 +133,7 @@ $(TILE)/final.gds: $(TILE)/final.def scripts/merge_gds.py
 # The abstract and one timing model per corner come from the routed tile,
 # each corner in a session of its own.
 TILE_VIEWS := $(TILE)/views
-TILE_VIEW_INPUTS := $(TILE_FINAL).odb $(TILE)/final.spef flow/sds_tile/views.tcl scripts/model_margin.tcl $(TILE_ROUTE_FLOW)
+TILE_VIEW_INPUTS := $(TILE_FINAL).odb $(TILE)/final.spef flow/sds_tile/views.tcl $(TILE_ROUTE_FLOW)
 
 define tile_view
 $(TILE_VIEWS)/$(1).stamp: $(TILE_FINAL).odb FORCE

@@ -92,17 +92,19 @@ foreach name $clock_pads {
 report_scenes ${eco_output}_latency
 
 # setup margin at the tiles' input pins
-# The tile's model carries the derates of the tile's inner clock and data paths in its input checks (16.0 to 21.2 ps
-# at SS on ub_rdata). Flat timing also reads these ends against a reference register that arrives later than the
-# top's own (see the input ports below). On the layouts of the flow of 8255e85, whose tile model had no such margin,
-# flat timing read each tile input pin's setup at most 27.7 ps (ub_rdata) below the top's sign-off, so setup ends at
-# the tiles' input pins are held tile_pin_margin over the setup target: that gap less the least model margin on
-# ub_rdata (11.7 ps), rounded up with 3 ps for the reference register's move from one layout to the next. The top's
-# delay cells on such paths were placed for hold before the latency target moved the top's clock, and many are now
-# surplus. A delay cell on a path under the margin is taken out where the hold slack at the pins that it drove stays
-# tile_pin_margin over the hold target in every scene once it is gone, and their slew under 250 ps; otherwise it is
-# put back, and a later pass leaves it. Threshold swaps then work on the ends still under the margin.
-set tile_pin_margin 15.0
+# The tile's timing model leaves out the derates on the tile's inner clock and data paths, which flat timing applies
+# at both ends of a check. On the layouts of the flow of 84009f3 flat timing read ub_rdata[2915] into tile 5 at
+# -19.0 ps where the top's sign-off read +3.8 ps: 5% of the tile's inner data path (253 ps, most of it the tile's own
+# delay cells) and of its inner clock (142 ps), and 2.4 ps from flat timing's reference register. Hold reads worse
+# flat by the same kind of sum. Setup ends at the tiles' input pins are therefore held tile_pin_margin over the
+# setup target. The top's delay cells on such paths were placed for hold before the latency target moved the top's
+# clock, and many are now surplus: that path had +100.6 ps of hold at FF. A delay cell on a path under the margin
+# is taken out where the hold slack at the pins that it drove stays tile_pin_margin over the hold target in every
+# scene once it is gone, and their slew under 250 ps; otherwise it is put back, and a later pass leaves it. Threshold swaps then work on the ends
+# still under the margin. On the layouts of the flow of 8255e85 flat timing read each tile input pin's setup at most
+# 27.7 ps (ub_rdata), 21.6 ps (scan_down_in) and 15.2 ps (cmd_in_data) below the top's sign-off, so the margin is the
+# largest of these, rounded up.
+set tile_pin_margin 30.0
 set surplus_restored {}
 set surplus_removed 0
 set tile_pins [get_pins -quiet -of_objects [get_cells -quiet -filter "ref_name == sds_tile" *] -filter "direction == input"]
