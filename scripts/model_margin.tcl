@@ -21,27 +21,47 @@ proc model_derates {sdc_lines} {
     return [list $early $late]
 }
 
-# inner clock and data path of a port's worst check, in ps
+# inner data path and capture clock of a port's worst check, in ps
+# A check against a delay that ignores clock latency (set_max_delay) has no
+# capture clock path, and counts its data path alone.
+proc span_of {text section} {
+    set first [string first "\"$section\": \[" $text]
+    if {$first < 0} {
+        return {}
+    }
+    set last -1
+    foreach next {target_clock target_clock_path data_arrival_time} {
+        set found [string first "\"$next\":" $text [expr {$first + 1}]]
+        if {$found > $first && ($last < 0 || $found < $last)} {
+            set last $found
+        }
+    }
+    if {$last < 0} {
+        error "model margin: unreadable $section"
+    }
+    set arrivals [regexp -all -inline {"arrival": ([-+0-9.eE]+)} [string range $text $first $last]]
+    if {[llength $arrivals] < 4} {
+        return {}
+    }
+    expr {([lindex $arrivals end] - [lindex $arrivals 1]) * 1e12}
+}
+
 proc port_check_paths {port path_delay} {
     with_output_to_variable text {
         report_checks -from $port -path_delay $path_delay -format json
     }
-    if {![string match *target_clock_path* $text]} {
+    if {![string match {*"source_path"*} $text]} {
         return {}
     }
-    foreach {section next} {source_path target_clock target_clock_path data_arrival_time} {
-        set first [string first "\"$section\": \[" $text]
-        set last [string first "\"$next\":" $text]
-        if {$first < 0 || $last < $first} {
-            error "model margin: no $section in the report of [get_full_name $port]"
-        }
-        set arrivals [regexp -all -inline {"arrival": ([-+0-9.eE]+)} [string range $text $first $last]]
-        if {[llength $arrivals] < 4} {
-            error "model margin: short $section in the report of [get_full_name $port]"
-        }
-        set span($section) [expr {([lindex $arrivals end] - [lindex $arrivals 1]) * 1e12}]
+    set data [span_of $text source_path]
+    if {$data eq ""} {
+        error "model margin: no data path in the report of [get_full_name $port]"
     }
-    return [list $span(source_path) $span(target_clock_path)]
+    set clock [span_of $text target_clock_path]
+    if {$clock eq ""} {
+        set clock 0.0
+    }
+    return [list $data $clock]
 }
 
 # Restore the on-chip derates in the model's input checks. The next level
@@ -57,17 +77,26 @@ proc add_model_margins {lib_file sdc_lines report_file} {
     puts $report [format "%-28s %9s %9s %9s %9s %9s %9s" port setup_d setup_c setup_ps hold_d hold_c hold_ps]
     foreach port [all_inputs -no_clocks] {
         set name [get_full_name $port]
-        set setup_paths [port_check_paths $port max]
-        set hold_paths [port_check_paths $port min]
-        if {$setup_paths eq {} || $hold_paths eq {}} {
-            continue
+        set row [list $name]
+        set paths [port_check_paths $port max]
+        if {[llength $paths]} {
+            lassign $paths data clock
+            set margin(setup,$name) [expr {$slow * $data + $fast * $clock}]
+            lappend row [format %.2f $data] [format %.2f $clock] [format %.2f $margin(setup,$name)]
+        } else {
+            lappend row - - -
         }
-        lassign $setup_paths setup_data setup_clock
-        lassign $hold_paths hold_data hold_clock
-        set margin(setup,$name) [expr {$slow * $setup_data + $fast * $setup_clock}]
-        set margin(hold,$name) [expr {$fast * $hold_data + $slow * $hold_clock}]
-        puts $report [format "%-28s %9.2f %9.2f %9.2f %9.2f %9.2f %9.2f" $name \
-            $setup_data $setup_clock $margin(setup,$name) $hold_data $hold_clock $margin(hold,$name)]
+        set paths [port_check_paths $port min]
+        if {[llength $paths]} {
+            lassign $paths data clock
+            set margin(hold,$name) [expr {$fast * $data + $slow * $clock}]
+            lappend row [format %.2f $data] [format %.2f $clock] [format %.2f $margin(hold,$name)]
+        } else {
+            lappend row - - -
+        }
+        if {[info exists margin(setup,$name)] || [info exists margin(hold,$name)]} {
+            puts $report [format "%-28s %9s %9s %9s %9s %9s %9s" {*}$row]
+        }
     }
 
     set source [open $lib_file]
