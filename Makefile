@@ -34,6 +34,7 @@ help:
 	@echo "make signoff        every level to GDS, both sign-off runs and the own checks"
 	@echo "make release        the sign-off command's release bars at both levels"
 	@echo "make flat-timing    flat timing across both levels (FINAL_* give the inputs)"
+	@echo "make model-flat     the top's hand-off model against flat timing at its input ports"
 	@echo "make bist           March C- through the TAP on the netlists, clean and with each macro stuck"
 	@echo "make scan-chains    chain definitions of the whole block"
 	@echo "make chains-final   chain trace and shift simulation of both final netlists"
@@ -133,7 +134,7 @@ $(TILE)/final.gds: $(TILE)/final.def scripts/merge_gds.py
 # The abstract and one timing model per corner come from the routed tile,
 # each corner in a session of its own.
 TILE_VIEWS := $(TILE)/views
-TILE_VIEW_INPUTS := $(TILE_FINAL).odb $(TILE)/final.spef flow/sds_tile/views.tcl $(TILE_ROUTE_FLOW)
+TILE_VIEW_INPUTS := $(TILE_FINAL).odb $(TILE)/final.spef flow/sds_tile/views.tcl scripts/model_margin.tcl $(TILE_ROUTE_FLOW)
 
 define tile_view
 $(TILE_VIEWS)/$(1).stamp: $(TILE_FINAL).odb FORCE
@@ -148,6 +149,10 @@ $(eval $(call tile_view,sds_tile.lef,lef))
 $(eval $(call tile_view,sds_tile_SS.lib,SS))
 $(eval $(call tile_view,sds_tile_TT.lib,TT))
 $(eval $(call tile_view,sds_tile_FF.lib,FF))
+
+# each corner's model with the derates restored in its input checks, written beside it
+$(foreach corner,SS TT FF,$(TILE_VIEWS)/sds_tile_$(corner)_margined.lib): $(TILE_VIEWS)/sds_tile_%_margined.lib: $(TILE_VIEWS)/sds_tile_%.lib
+	@test -s $@ || { echo "no $@ beside $<"; exit 1; }
 
 TILE_HANDOFF := $(TILE)/final.gds $(TILE)/final.v $(TILE)/final.spef \
     $(foreach view,sds_tile.lef sds_tile_SS.lib sds_tile_TT.lib sds_tile_FF.lib,$(TILE_VIEWS)/$(view))
@@ -243,7 +248,7 @@ signoff:
 	@status=0; \
 	$(MAKE) --no-print-directory tile-signoff || status=1; \
 	$(MAKE) --no-print-directory top-signoff || status=1; \
-	for check in flat-timing bist capture fourstate-final final-targets chains chains-final; do \
+	for check in flat-timing model-flat bist capture fourstate-final final-targets chains chains-final; do \
 	    $(MAKE) --no-print-directory $$check $(FINAL_CHECKS) || status=1; \
 	done; \
 	exit $$status

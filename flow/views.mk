@@ -11,11 +11,12 @@ VIEWS_THREADS := 4
 PYTHON_EXE ?= python3
 
 # top abstract and timing models
-# The top's views are written from the tile views that it was built on.
+# The top's views are written from the tile views that it was built on, with
+# the derates restored in their input checks.
 TOP_VIEW_WORK := $(VIEWS_WORK)/sds
 TOP_VIEW_TILE := $(VIEWS_TILE)/views
 TOP_VIEW_INPUTS = $(VIEWS_TOP)/17_final.odb $(VIEWS_TOP)/final.spef flow/sds/views.tcl scripts/model_margin.tcl $(TOP_FLOW) $(FAKERAM_LIB) \
-    $(foreach view,sds_tile.lef sds_tile_SS.lib sds_tile_TT.lib sds_tile_FF.lib,$(TOP_VIEW_TILE)/$(view))
+    $(foreach view,sds_tile.lef sds_tile_SS_margined.lib sds_tile_TT_margined.lib sds_tile_FF_margined.lib,$(TOP_VIEW_TILE)/$(view))
 
 # top_view FILE CORNER AFTER: one session, which starts only after AFTER, so
 # that no two of these large sessions run side by side

@@ -220,6 +220,44 @@ flat-timing-bad:
 	@grep -q 'no port budget read from a reference pin' $(CHECKS)/flat_bad/check.log || { cat $(CHECKS)/flat_bad/check.log; exit 1; }
 	@echo "flat-timing-bad: failed on a report with no port budget from a reference pin as it must"
 
+# the top's hand-off model against flat timing, at every input port
+# Both readings see the same clocks, derates and exceptions at the block's
+# ports, with zero input delays; the model may read a port at most
+# MODEL_LIMIT_PS better than flat timing does.
+MODEL_FLAT := $(CHECKS)/model_flat
+MODEL_LIMIT_PS := 3
+MODEL_CORNERS := SS FF
+
+.PHONY: model-flat model-flat-bad
+model-flat: PNR_THREADS := 4
+model-flat:
+	@rm -rf $(MODEL_FLAT) && mkdir -p $(MODEL_FLAT)
+	@for corner in $(MODEL_CORNERS); do \
+	    top_spef=$$(case $$corner in SS) echo $(FINAL_TOP_SPEF_SS);; FF) echo $(FINAL_TOP_SPEF_FF);; esac); \
+	    tile_spef=$$(case $$corner in SS) echo $(FINAL_TILE_SPEF_SS);; FF) echo $(FINAL_TILE_SPEF_FF);; esac); \
+	    for reading in flat model; do \
+	        $(call place_route,scripts/model_against_flat.tcl,$(MODEL_FLAT),$(MODEL_FLAT)/$${reading}_$$corner.log,MODEL_READING=$$reading \
+	            MODEL_CORNER=$$corner MODEL_TOP_NETLIST=$(FINAL_TOP_NETLIST) MODEL_TILE_NETLIST=$(FINAL_TILE_NETLIST) \
+	            MODEL_TOP_SPEF=$$top_spef MODEL_TILE_SPEF=$$tile_spef MODEL_LIB=$(TOP_VIEW_WORK)/sds_$$corner.lib \
+	            MODEL_REPORT=$(MODEL_FLAT)/$${reading}_$$corner.rpt); \
+	    done; \
+	done
+	@tclsh scripts/model_against_flat_check.tcl $(MODEL_LIMIT_PS) \
+	    $(foreach corner,$(MODEL_CORNERS),$(MODEL_FLAT)/flat_$(corner).rpt $(MODEL_FLAT)/model_$(corner).rpt)
+
+# a model that reads the bank inputs 10 ps better must fail the comparison
+model-flat-bad:
+	@test -s $(MODEL_FLAT)/model_SS.rpt || { echo "model-flat-bad: run make model-flat first"; exit 1; }
+	@mkdir -p $(CHECKS)/model_flat_bad
+	@awk '$$1 == "port" && $$2 ~ /^ub_rdata/ && $$4 != "-" {$$4 = $$4 + 10} {print}' $(MODEL_FLAT)/model_SS.rpt \
+	    > $(CHECKS)/model_flat_bad/model_SS.rpt
+	@if tclsh scripts/model_against_flat_check.tcl $(MODEL_LIMIT_PS) $(MODEL_FLAT)/flat_SS.rpt \
+	        $(CHECKS)/model_flat_bad/model_SS.rpt > $(CHECKS)/model_flat_bad/check.log; then \
+	    echo "model-flat-bad: the comparison passed a model 10 ps better than flat"; exit 1; fi
+	@grep -q '^SS ub_rdata setup .* over$$' $(CHECKS)/model_flat_bad/check.log \
+	    || { cat $(CHECKS)/model_flat_bad/check.log; echo "model-flat-bad: the comparison failed, but not on ub_rdata"; exit 1; }
+	@echo "model-flat-bad: failed on a model that reads the bank inputs 10 ps better, as it must"
+
 # targets that the sign-off command does not measure, on the final layouts
 FINAL_TOP_DEF ?= $(BUILD)/sds/9_detail_place.def
 FINAL_TILE_DEF ?= $(BUILD)/sds_tile/8_detail_place.def

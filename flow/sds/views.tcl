@@ -13,11 +13,13 @@ if {$corner eq "lef"} {
 
 # one corner a session
 # With several corners loaded, every model takes the slow clock-to-output,
-# which hides hold misses at the next level.
+# which hides hold misses at the next level. The tiles are read as their
+# models with the derates restored in the input checks, so that the ports
+# into them carry the tiles' share too.
 foreach lib [kit_libs $corner] {
     read_liberty $lib
 }
-read_liberty $views/sds_tile_$corner.lib
+read_liberty $views/sds_tile_${corner}_margined.lib
 read_liberty $macro_lib
 read_db $layout/17_final.odb
 

@@ -20,14 +20,18 @@ foreach lib [kit_libs $corner] {
 }
 read_db $build/13_final.odb
 
+source scripts/model_margin.tcl
+
 # model constraints
 # Driving cells are left out, or the clock port's driver is counted into
 # every arc of the model. Derates are left out because the top derates the
 # model's arcs as its own cells.
 proc inline_constraints {file channel} {
+    global dropped_lines
     set source [open $file]
     foreach line [split [read $source] \n] {
         if {[regexp {^\s*(set_driving_cell|set_timing_derate)\s} $line]} {
+            lappend dropped_lines $line
             continue
         }
         if {[regexp {^\s*source\s+(constraints/\S+)} $line -> inner]} {
@@ -38,6 +42,7 @@ proc inline_constraints {file channel} {
     }
     close $source
 }
+set dropped_lines {}
 set model_sdc $views/sds_tile_${corner}.sdc
 set channel [open $model_sdc w]
 inline_constraints $sdc_flow $channel
@@ -49,3 +54,9 @@ set_propagated_clock [all_clocks]
 read_spef $build/final.spef
 
 write_timing_model -library_name sds_tile_$corner -cell_name sds_tile $views/sds_tile_$corner.lib
+
+# A copy with the derates restored in its input checks serves the top's own
+# model. The top is built and signed off on the model as written, and flat
+# timing across both levels stands for the derates there.
+file copy -force $views/sds_tile_$corner.lib $views/sds_tile_${corner}_margined.lib
+add_model_margins $views/sds_tile_${corner}_margined.lib $dropped_lines $views/sds_tile_${corner}_margins.rpt
