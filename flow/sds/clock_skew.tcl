@@ -1,10 +1,13 @@
 # useful skew for the last setup ends
-# A top register whose setup end stays under the target after the threshold swaps gets a BUFx4 of its own between
-# its leaf net and its clock pin, so that it captures one stage later. The stage stays where the end then meets the
-# target, every data pin of the register keeps the hold target (or its slack before, where that was lower), and the
-# setup ends that the register launches keep the setup target (or theirs before); otherwise it is taken out again.
-# Taking a stage out drops the leaf net's parasitics from the sign-off view for the rest of the pass, so the report
-# names each stage that was tried.
+# A top register whose setup end stays under the target after the threshold swaps gets BUFx4 stages of its own
+# between its leaf net and its clock pin, one after another up to clock_skew_depth, so that it captures later. The
+# stages stay where the end then meets the target, every data pin of the register keeps the hold target (or its
+# slack before, where that was lower), and the setup ends that the register launches keep the setup target (or theirs
+# before); otherwise they are taken out again. A stage is 20 to 25 ps at SS: on the layouts of the flow of 69c2ec9,
+# u_bist.group_fail_q[148] missed by 25.7 ps and came to -2.7 ps with one. Taking a stage out drops the leaf net's
+# parasitics from the sign-off view for the rest of the pass, so the report names each stage that was tried. This
+# file is sourced inside a procedure, so the depth is global.
+set ::clock_skew_depth 3
 
 proc clock_skew_is_register {inst} {
     set master [[$inst getMaster] getName]
@@ -55,47 +58,68 @@ proc clock_skew_pads {report_file setup_target hold_target} {
         set setup_before [tcl::mathfunc::min {*}[lmap pin $data_pins {worst_pin_slack $pin max}]]
         set hold_before [lmap pin $data_pins {worst_pin_slack $pin min}]
         set launch_before [instance_slack $inst_name max]
-
-        while {[$block findInst clock_skew_$count] ne "NULL"} {
-            incr count
-        }
-        set name clock_skew_$count
-        set pad [odb::dbInst_create $block $master $name]
-        $pad setLocation {*}[$inst getLocation]
-        $pad setPlacementStatus PLACED
-        set net [odb::dbNet_create $block ${name}_net]
-        $net setSigType CLOCK
         set leaf_kept [$leaf isDoNotTouch]
         $leaf setDoNotTouch 0
-        $clock disconnect
-        [$pad findITerm A] connect $leaf
-        [$pad findITerm Y] connect $net
-        $clock connect $net
 
-        set setup_after [tcl::mathfunc::min {*}[lmap pin $data_pins {worst_pin_slack $pin max}]]
-        set hold_after [lmap pin $data_pins {worst_pin_slack $pin min}]
-        set launch_after [instance_slack $inst_name max]
-        set hold_kept 1
-        foreach before $hold_before after $hold_after {
-            if {$after < min($hold_target, $before)} {
-                set hold_kept 0
+        # stages one after another, up to clock_skew_depth, until the end meets the target
+        set stages {}
+        set kept 0
+        for {set depth 1} {$depth <= $::clock_skew_depth} {incr depth} {
+            while {[$block findInst clock_skew_$count] ne "NULL"} {
+                incr count
+            }
+            set name clock_skew_$count
+            set pad [odb::dbInst_create $block $master $name]
+            $pad setLocation {*}[$inst getLocation]
+            $pad setPlacementStatus PLACED
+            set net [odb::dbNet_create $block ${name}_net]
+            $net setSigType CLOCK
+            set driver [$clock getNet]
+            $clock disconnect
+            [$pad findITerm A] connect $driver
+            [$pad findITerm Y] connect $net
+            $clock connect $net
+            lappend stages [list $pad $net $driver]
+            incr count
+
+            set setup_after [tcl::mathfunc::min {*}[lmap pin $data_pins {worst_pin_slack $pin max}]]
+            set hold_after [lmap pin $data_pins {worst_pin_slack $pin min}]
+            set launch_after [instance_slack $inst_name max]
+            set hold_kept 1
+            foreach before $hold_before after $hold_after {
+                if {$after < min($hold_target, $before)} {
+                    set hold_kept 0
+                }
+            }
+            set line [format "%s: %d stages, setup %.1f -> %.1f ps, hold %s -> %s ps, launched setup %.1f -> %.1f ps" \
+                $inst_name $depth $setup_before $setup_after [join [lmap value $hold_before {format %.1f $value}] /] \
+                [join [lmap value $hold_after {format %.1f $value}] /] $launch_before $launch_after]
+            if {!$hold_kept || $launch_after < min($setup_target, $launch_before)} {
+                break
+            }
+            if {$setup_after >= $setup_target} {
+                set kept 1
+                break
             }
         }
-        set line [format "%s: setup %.1f -> %.1f ps, hold %s -> %s ps, launched setup %.1f -> %.1f ps" $inst_name \
-            $setup_before $setup_after [join [lmap value $hold_before {format %.1f $value}] /] \
-            [join [lmap value $hold_after {format %.1f $value}] /] $launch_before $launch_after]
-        if {$setup_after >= $setup_target && $hold_kept && $launch_after >= min($setup_target, $launch_before)} {
-            $pad setDoNotTouch 1
-            $net setDoNotTouch 1
-            lappend pads $name
-            puts $report "$line; $name kept"
-            incr count
+
+        if {$kept} {
+            foreach stage $stages {
+                lassign $stage pad net
+                $pad setDoNotTouch 1
+                $net setDoNotTouch 1
+                lappend pads [$pad getName]
+            }
+            puts $report "$line; [join [lmap stage $stages {[lindex $stage 0] getName}] {, }] kept"
         } else {
-            $clock disconnect
-            odb::dbInst_destroy $pad
-            odb::dbNet_destroy $net
-            $clock connect $leaf
-            puts $report "$line; stage taken out"
+            foreach stage [lreverse $stages] {
+                lassign $stage pad net driver
+                $clock disconnect
+                odb::dbInst_destroy $pad
+                odb::dbNet_destroy $net
+                $clock connect $driver
+            }
+            puts $report "$line; stages taken out"
         }
         $leaf setDoNotTouch $leaf_kept
     }
