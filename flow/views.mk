@@ -15,20 +15,37 @@ PYTHON_EXE ?= python3
 # the derates restored in their input checks.
 TOP_VIEW_WORK := $(VIEWS_WORK)/sds
 TOP_VIEW_TILE := $(VIEWS_TILE)/views
-TOP_VIEW_INPUTS = $(VIEWS_TOP)/17_final.odb $(VIEWS_TOP)/final.spef flow/sds/views.tcl scripts/model_margin.tcl $(TOP_FLOW) $(FAKERAM_LIB) \
+TOP_VIEW_INPUTS = $(VIEWS_TOP)/17_final.odb $(TOP_VIEW_SPEF) flow/sds/views.tcl scripts/model_margin.tcl $(TOP_FLOW) $(FAKERAM_LIB) \
     $(foreach view,sds_tile.lef sds_tile_SS_margined.lib sds_tile_TT_margined.lib sds_tile_FF_margined.lib,$(TOP_VIEW_TILE)/$(view))
+
+# sign-off's parasitics of the final top, on which its timing models are written
+# The flow's own extraction of the final layout puts the top's clock about 70 ps
+# earlier at SS than sign-off's, and a model written on it read input hold up
+# to 79 ps better than flat timing on sign-off's parasitics. A sign-off run
+# empties its folder, so the stamp stands beside it.
+TOP_VIEW_SIGNOFF := $(BUILD)/signoff/sds_views
+TOP_VIEW_SPEF := $(TOP_VIEW_SIGNOFF)/parasitics/SS.spef
+
+$(VIEWS_WORK)/parasitics.stamp: $(TOP)/final.def FORCE
+	@$(STAMP) $@ $(TOP)/final.def $(TOP)/final.v signoff/sds.toml signoff/sds.limits.toml
+
+$(TOP_VIEW_SPEF): $(VIEWS_WORK)/parasitics.stamp
+	@echo "sign-off parasitics: sds final"
+	@signoff run signoff/sds.toml --only parasitics -j 4 --out $(TOP_VIEW_SIGNOFF) > $(VIEWS_WORK)/parasitics.log 2>&1 \
+	    || { tail -20 $(VIEWS_WORK)/parasitics.log; exit 1; }
+	@test -s $@ || { echo "sign-off wrote no $@"; exit 1; }
 
 # top_view FILE CORNER AFTER: one session, which starts only after AFTER, so
 # that no two of these large sessions run side by side
 define top_view
-$(TOP_VIEW_WORK)/$(1).stamp: FORCE
+$(TOP_VIEW_WORK)/$(1).stamp: $$(TOP_VIEW_SPEF) FORCE
 	@STAMP_TEXT='$$(PNR_SETTINGS) $(2)' $$(STAMP) $$@ $$(TOP_VIEW_INPUTS)
 
 $(TOP_VIEW_WORK)/$(1): PNR_THREADS := $(VIEWS_THREADS)
 $(TOP_VIEW_WORK)/$(1): $(TOP_VIEW_WORK)/$(1).stamp | $(3)
 	@echo "views: sds $(2)"
 	@start=$$$$(date +%s); \
-	$$(call place_route,flow/sds/views.tcl,$(TOP_VIEW_WORK),$(TOP_VIEW_WORK)/logs/views_$(2).log,FLOW_NETLIST=$(TOP_NETLIST) FLOW_VIEWS=$(TOP_VIEW_TILE) VIEW_LAYOUT=$(VIEWS_TOP) VIEW_CORNER=$(2)); \
+	$$(call place_route,flow/sds/views.tcl,$(TOP_VIEW_WORK),$(TOP_VIEW_WORK)/logs/views_$(2).log,FLOW_NETLIST=$(TOP_NETLIST) FLOW_VIEWS=$(TOP_VIEW_TILE) VIEW_LAYOUT=$(VIEWS_TOP) VIEW_SPEF=$(TOP_VIEW_SPEF) VIEW_CORNER=$(2)); \
 	echo "views_$(2) $$$$(( $$$$(date +%s) - start )) s" >> $(VIEWS_WORK)/run_times.txt
 endef
 

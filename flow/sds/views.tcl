@@ -48,7 +48,8 @@ foreach line [split [read $source] \n] {
 close $source
 close $channel
 
-read_spef $layout/final.spef
+# sign-off's parasitics, which serve every corner
+read_spef $::env(VIEW_SPEF)
 set ::clock_tree_built 1
 read_sdc $model_sdc
 set_propagated_clock [all_clocks]
