@@ -10,12 +10,18 @@ set eco_stages {16_signoff_eco_3 16_signoff_eco_4}
 # target gets a clock stage of its own (clock_skew_pads, clock_skew.tcl) where its hold ends and the setup ends that
 # it launches keep their targets. The step is put in, once the shared script has defined the latency step, in the
 # same way as in the third pass.
+# Paths from input ports still short of the input-port margin (10 ps, as in 16_signoff_eco.tcl) then get larger
+# drives (input_path_sizes, input_sizing.tcl), and the resized cells are placed and routed again with the stages.
 proc useful_skew_in_place {command code result operation} {
     if {[lindex $command end] eq "flow/sds/latency_target.tcl"} {
         proc ::latency_target_pads {report_file args} {
             global setup_target hold_target
             source flow/sds/clock_skew.tcl
-            return [clock_skew_pads $report_file $setup_target $hold_target]
+            set pads [clock_skew_pads $report_file $setup_target $hold_target]
+            source flow/sds/input_sizing.tcl
+            set sized [input_path_sizes [file rootname $report_file]_sizing.rpt $setup_target $hold_target 10.0]
+            puts "useful skew stages: [llength $pads], cells resized on input paths: [llength $sized]"
+            return [concat $pads $sized]
         }
     }
 }

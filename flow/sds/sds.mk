@@ -129,7 +129,7 @@ endef
 
 $(eval $(call eco_pass,2,16_signoff_eco))
 $(eval $(call eco_pass,3,16_signoff_eco_2))
-$(eval $(call eco_pass,4,16_signoff_eco_3,flow/sds/clock_skew.tcl))
+$(eval $(call eco_pass,4,16_signoff_eco_3,flow/sds/clock_skew.tcl flow/sds/input_sizing.tcl))
 $(eval $(call top_back_stage,17_final,$(TOP)/16_signoff_eco_4.odb))
 
 # written by the final stage; the empty recipe makes make read their dates again after it
