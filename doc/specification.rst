@@ -1039,7 +1039,7 @@ Size
 ----
 
 The tables count instances by origin, taken from the routed netlists and
-DEFs by ``scripts/placed_breakdown.tcl``, at the final layouts of the flow of commit 8255e85 (run record "Lockup latches on the port registers' time, flat port budgets"), and the same on those of 11ba115. Nothing is padded and no function is cut
+DEFs by ``scripts/placed_breakdown.tcl``, at the layouts of the flow of commit 6e4de2d (run record "Command starts after short MATMULs, model margins and the second top layout"), whose tile is that of release 1.1. Nothing is padded and no function is cut
 to meet the specification's size. ``INSTR_QUEUE_DEPTH`` is 8, the least of
 its range. Each queue entry holds 46 bits and costs about 160 synthesized
 cells, so every larger depth moves the total further from 224,000.
@@ -1055,8 +1055,8 @@ cells, so every larger depth moves the total further from 224,000.
    * - synthesized logic, registers swapped for scan flops
      - 23,116
      - 23,115
-     - 16,831
-     - 16,937
+     - 16,935
+     - 16,955
    * - lockup latches
      - 64
      - 64
@@ -1065,8 +1065,8 @@ cells, so every larger depth moves the total further from 224,000.
    * - port buffers
      - 1,319
      - 1,319
-     - 10,470
-     - 10,470
+     - 10,420
+     - 10,420
    * - scan-enable buffers
      - 1
      - 1
@@ -1075,23 +1075,23 @@ cells, so every larger depth moves the total further from 224,000.
    * - setup, slew and load repair
      - 751
      - 756
-     - 28,518
-     - 26,690
+     - 28,553
+     - 31,305
    * - clock tree
      - 0
      - 263
      - 0
-     - 429
+     - 435
    * - hold repair
      - 0
      - 2,072
      - 0
-     - 16,121
+     - 18,618
    * - cells
      - 25,251
      - 27,590
-     - 55,852
-     - 70,680
+     - 55,941
+     - 77,766
    * - macros
      -
      -
@@ -1104,25 +1104,25 @@ cells, so every larger depth moves the total further from 224,000.
      - 18,525
 
 Synthesis gives the tile 23,268 cells (10,243 registers, 1 clock gate) and
-the top 16,734 (5,072 registers, 19 clock gates). Of the tile's registers the
+the top 16,930 (5,115 registers, 19 clock gates). Of the tile's registers the
 skew holds 8,514 (7,936 delay stages, 512 row output registers and 66 in the
 valid and swap lines), and the conversion, input register, command queue and
 bank reader hold 1,720.
 
-The routed block holds 8 x 27,590 + 70,680 + 16 = 291,416 cells and macros,
-or 319,381 instances with the 27,965 taps. This is the planned size from the
-closure pass on, in place of the first plan's 240,000 placed. It is 30% over
-the specification's estimate of about 224,000 (43% with taps). The excess is
+The routed block holds 8 x 27,590 + 77,766 + 16 = 298,502 cells and macros,
+or 326,467 instances with the 27,965 taps, in place of the first plan's
+240,000 placed. It is 33% over the specification's estimate of about 224,000
+(46% with taps). The excess is
 in three places:
 
 - The top's wires. The strip is 1.5 mm long, and the bank, row, FIFO and
-  ``wl_*`` buses cross it, so the top holds 10,470 port buffers (every bank
-  and row bit has a buffer in the band level with its tile pin) and 26,690
+  ``wl_*`` buses cross it, so the top holds 10,420 port buffers (every bank
+  and row bit has a buffer in the band level with its tile pin) and 31,305
   repeaters and sized buffers, against the plan's 10,600 port buffers and
   repeaters together.
-- Hold repair, 16,576 delay cells in the tiles and 16,121 in the top, with
-  26 more from the sign-off view ECO among the synthesized logic (17,602
-  and 397 on the layouts of the flow of 84009f3). Sign-off
+- Hold repair, 16,576 delay cells in the tiles and 18,618 in the top (16,121
+  on the top of release 1.1, 17,602 on the layouts of the flow of 84009f3).
+  Sign-off
   credits no common clock path at a tile's edge or at a port budget's
   reference register, and the tree reaches the registers 0.54 ns after the
   root at FF, so every path from an input port or across a tile edge loses
