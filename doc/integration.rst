@@ -35,7 +35,11 @@ just built.
      - ``sds``, ``sds_tile``
      - one timing view per corner, SS (0.63 V, 100 C), TT (0.70 V, 25 C)
        and FF (0.77 V, 0 C), each written in a session of its own from an SDC
-       without the driving cell
+       without the driving cell or the on-chip derates. In the top's views
+       every input's setup and hold check carries the derated share of the
+       block's inner data path and clock insertion, the tiles' included
+       (see `Timing models`_). The tile's views are those on which the top
+       is built, without that margin
    * - netlist
      - ``sds``, ``sds_tile``
      - final Verilog with the scan chains stitched
@@ -57,6 +61,21 @@ just built.
      - chain simulation (runs record "Closure of the top"), BIST simulation
        ("BIST on the final netlists") and static IR drop ("Static IR drop of
        the routed top and tile")
+
+Timing models
+~~~~~~~~~~~~~
+
+A parent derates the delay arcs of a timing model as its own cells, but an
+input's setup or hold arc is a check that already holds the block's clock
+insertion (about 0.82 ns at SS in ``sds``) and its path from the port. The
+views step times each input's worst setup and hold path in the block and
+adds 5% of its data path and capture clock to every value of that input's
+setup and hold tables, the derates that the model's constraints leave out.
+The top's model is written on tile models that carry the same margin. ``make
+model-flat`` times the final top flat and on its model under a parent that
+only wires its ports out, with the same clocks, derates, exceptions and zero
+input delays at SS and FF, and fails where the model reads an input more
+than 3 ps better than flat timing.
 
 The weight-FIFO macros are the kit's ``fakeram7_256x256`` with its abstract
 layout and typical-only timing. The chip replaces them with the real macro
@@ -422,10 +441,9 @@ budget of -25 ps was built and not kept (Specification, Tile port budgets).
 Known weaknesses
 ----------------
 
-The figures are from the routed layouts that the flow of commit 11ba115
-built, release 1.1. Both levels pass their whole sign-off runs and their
-release bars there, and the project's flat timing across both levels
-passes.
+The figures are from the routed layouts that the flow of commit ea045fa
+built. The tile passes its whole sign-off run there, and the project's flat
+timing across both levels passes.
 
 .. list-table::
    :header-rows: 1
@@ -434,24 +452,21 @@ passes.
      - Figure
      - Effect on integration
    * - Flat timing across both levels, port paths
-     - setup +5.4 ps at SS, hold +4.3 ps at FF; the top's ECO left no
-       path from an input port under 13 ps in its last pass
+     - setup +3.1 ps at SS, hold +6.3 ps at FF
      - flat timing counts the port budgets from a tile register whose late
-       arrival at SS is 7.1 ps after that of the top register that the
-       top's sign-off counts from (layouts of 8255e85); the top's ECO
-       holds its input paths 10 ps over its target for it, a margin fixed
-       from one layout's measure (run record "Tile budgets and ECO margins
-       from the measured margins")
-   * - Top's port-register skew in sign-off
-     - 22.2 ps (SS), 29.6 ps (TT), 38.0 ps (FF) from the mean against
-       50 ps; the latest are the scan lockup latches at the north edge
-     - the latches hand scan data to ``scan_out`` only in ``shift``, at
-       10 ns
+       arrival at SS is 6.9 ps after that of the top register that the
+       top's sign-off counts from; the top's ECO holds its input paths
+       10 ps over its target for it, a margin fixed from one layout's
+       measure, by threshold swaps and, in its last pass, larger drives
+       (run record "Command starts after short MATMULs, model margins and
+       the second top layout")
    * - Tile timing model against flat timing
-     - the model carries no derates on the tile's inner clock and data; on
-       the layouts of 8255e85 flat timing read a tile input's setup up to
-       27.7 ps (``ub_rdata``) and its hold up to 11.7 ps below the top's
-       sign-off
+     - the model on which the top is built and signed off carries no
+       derates on the tile's inner clock and data (the margined copies,
+       16.0 to 21.2 ps at SS on ``ub_rdata``, serve only the top's own
+       model); on the layouts of 8255e85 flat timing read a tile input's
+       setup up to 27.7 ps (``ub_rdata``) and its hold up to 11.7 ps below
+       the top's sign-off
      - the top's ECO holds its setup ends at tile input pins 30 ps over
        its target, and keeps 30 ps of hold where it takes a delay cell out
        there; elsewhere hold at tile pins has the ECO's 1.5 ps target and
@@ -459,7 +474,7 @@ passes.
        on 8255e85). The margin is one figure for all tile pins, from the
        largest gap measured
    * - Size
-     - 291,416 routed cells and macros (319,381 instances with taps)
+     - 298,502 routed cells and macros (326,467 instances with taps)
        against about 224,000
      - none at the ports, more leakage than planned
    * - FIFO macros
@@ -468,8 +483,11 @@ passes.
      - every FIFO timing figure is an estimate, and the macros are black
        boxes in the GDS, DRC and LVS
    * - Hand-off Liberty
-     - exceptions with ``-to`` or ``-through`` are left out
-     - the two-cycle paths to ``scan_out`` are modelled at one cycle
+     - exceptions with ``-to`` or ``-through`` are left out; the bank
+       inputs' hold reads up to 8.6 ps at SS (4.0 ps at FF) better on the model than flat
+       (every other input within 3 ps, ``make model-flat``)
+     - the two-cycle paths to ``scan_out`` are modelled at one cycle; time
+       the bank inputs' hold flat or keep the block's budgets there
    * - Array geometry against ``wl_*``
      - about 690 um of wire outside the block if the loader starts at
        row 0's height

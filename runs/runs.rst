@@ -674,5 +674,86 @@ with the routed, extracted layout (hold at FF). Synthesis rows give no timing, b
      -
      - Tile budgets and ECO margins from the measured margins
 
+   * - top on margined tile models, from synthesis
+     - 5982539
+     - routed ECO stage in the flow's view (setup -122.5 ps); first sign-off view ECO pass stopped after 30 minutes at 1,179 hold ends
+     - -134.6
+     - -58,399.3 (SS, 16_fill)
+     - -31.6
+     -
+     -
+     -
+     - Command starts after short MATMULs, model margins and the second top layout
+   * - top on the tile as written, from synthesis
+     - 948359d
+     - routed ECO stage in the flow's view (setup -158.7 ps, hold +8.8 ps)
+     - -172.6
+     -
+     - -3.1
+     -
+     -
+     -
+     - Command starts after short MATMULs, model margins and the second top layout
+   * - top, four sign-off view ECO passes
+     - 69c2ec9
+     - final, sign-off's slack check; one BIST scan input short
+     - -18.7
+     -
+     - +8.9
+     -
+     -
+     -
+     - Command starts after short MATMULs, model margins and the second top layout
+   * - top, up to three useful-skew stages a register
+     - 6e4de2d
+     - final, sign-off's slack check
+     - +2.9
+     - 0
+     - +8.9
+     -
+     -
+     -
+     - Command starts after short MATMULs, model margins and the second top layout
+   * - flat timing, both levels
+     - 6e4de2d
+     - ``make flat-timing``: two DMA skid clock-gate enables from ``dma_valid`` short at SS; port registers 21.5 ps (SS) and 17.9 ps (FF)
+     - -2.0
+     - -2.9
+     - +6.3
+     -
+     -
+     -
+     - Command starts after short MATMULs, model margins and the second top layout
+   * - top, larger drives on input paths in the last ECO pass
+     - ea045fa
+     - final, sign-off's slack check; ``make flat-timing`` passes (setup +3.1 ps at SS)
+     - +2.9
+     - 0
+     - +8.9
+     -
+     -
+     -
+     - Command starts after short MATMULs, model margins and the second top layout
+   * - tile sign-off (final)
+     - 948359d, layout of release 1.1
+     - whole run, SIGNOFF PASS
+     - +35.3
+     - 0
+     - +6.3
+     - 0
+     - 0
+     -
+     - Command starts after short MATMULs, model margins and the second top layout
+   * - top's hand-off model against flat timing
+     - ea045fa
+     - ``make model-flat``: every input within 3 ps but the bank inputs' hold, 8.6 ps better than flat at SS and 4.0 ps at FF (every other input within 2.8 ps); fails
+     -
+     -
+     -
+     -
+     -
+     -
+     - Command starts after short MATMULs, model margins and the second top layout
+
 The tile's area is its placed cell area in a core of 8,748 um2 (8,573 um2 for the tile of 294 rows). The top's is
 the placed area of its cells, macros and tiles, 70% of its core.
