@@ -442,8 +442,8 @@ Known weaknesses
 ----------------
 
 The figures are from the routed layouts that the flow of commit ea045fa
-built. The tile passes its whole sign-off run there, and the project's flat
-timing across both levels passes.
+built, release 1.2. Both levels pass their whole sign-off runs there, and
+the project's flat timing across both levels passes.
 
 .. list-table::
    :header-rows: 1
@@ -460,6 +460,11 @@ timing across both levels passes.
        measure, by threshold swaps and, in its last pass, larger drives
        (run record "Command starts after short MATMULs, model margins and
        the second top layout")
+   * - Top's port-register skew in sign-off
+     - 28.9 ps (SS), 38.6 ps (TT), 46.7 ps (FF) from the mean against
+       50 ps; the latest is the scan lockup latch ``scan_lockup_top_15``
+     - the latches hand scan data to ``scan_out`` only in ``shift``, at
+       10 ns
    * - Tile timing model against flat timing
      - the model on which the top is built and signed off carries no
        derates on the tile's inner clock and data (the margined copies,

@@ -1,6 +1,48 @@
 Release notes
 =============
 
+Release 1.2
+-----------
+
+Release 1.2 is commit ea045fa, the third hand-off, on the RTL of 79d1b04.
+The tile is that of release 1.1, and the top was laid out again from
+synthesis. On the layouts that its flow builds both levels' whole sign-off
+runs end in SIGNOFF PASS, and the project's flat timing across both levels
+passes (setup +3.1 ps at SS, hold +6.3 ps at FF, port registers within
+21.5 ps and 17.9 ps of their mean). The size target is missed (298,502
+routed cells and macros against about 224,000), and the top's hand-off
+timing model reads the bank inputs' hold up to 8.6 ps at SS (4.0 ps at FF) better than flat
+timing, as listed in ``signoff/pending``. The release bars and ``make
+signoff`` from a clean checkout were not run for this release.
+
+Changes
+~~~~~~~
+
+- Decode's ``MATMUL`` issue stage holds two commands and takes one in the
+  cycle in which the sequencer takes one, and the weight queue takes a
+  ``WEIGHT_LOAD`` in the cycle in which the sequencer starts a load. A
+  command after one of a single vector now starts in the next cycle, and a
+  weight load behind two one-vector commands no longer delays the command
+  after it. The testbench's model no longer excuses idle tile-0 cycles
+  after short commands.
+- The top's hand-off Liberty carries the on-chip derates of the block's
+  inner clock and data paths in every input's setup and hold check, the
+  tiles' included, and is written on sign-off's parasitics. ``make
+  model-flat`` compares it with flat timing at every input port.
+- Sign-off's power analysis adds 5 mW to each FIFO macro, so its static IR
+  check runs at the specified load.
+- CI holds the placed top to the floorplan and scan targets, macro
+  orientation included.
+- The last pass of the sign-off view ECO stacks up to three clock stages on
+  one register and gives larger drives to gates on paths from input ports
+  that threshold swaps leave short of their margin.
+- The Interface specification states what it had left open: the core
+  reset's registers, writes to read-only registers, unlisted bits, STATUS
+  bit 1, Test-Logic-Reset and withdrawn BIST starts, the TAP controller's
+  relation to IEEE 1149.1, when the ready outputs are low, exact load, swap
+  and BIST latencies, the ring node's view of a core reset, and a ring
+  reset during a response.
+
 Release 1.1
 -----------
 

@@ -744,6 +744,16 @@ with the routed, extracted layout (hold at FF). Synthesis rows give no timing, b
      - 0
      -
      - Command starts after short MATMULs, model margins and the second top layout
+   * - top sign-off (final)
+     - ea045fa
+     - whole run, SIGNOFF PASS, recorded; port registers 28.9 ps (SS) and 46.7 ps (FF) from their mean; static IR 0.81% with 5 mW a macro
+     - +2.9
+     - 0
+     - +8.9
+     - 0
+     - 0
+     -
+     - Command starts after short MATMULs, model margins and the second top layout
    * - top's hand-off model against flat timing
      - ea045fa
      - ``make model-flat``: every input within 3 ps but the bank inputs' hold, 8.6 ps better than flat at SS and 4.0 ps at FF (every other input within 2.8 ps); fails

@@ -244,21 +244,23 @@ Both levels' whole sign-off runs on these layouts:
      - 0.09%
    * - top
      - ea045fa
-     - 24 checks passed when this was written, constraint audits running
+     - SIGNOFF PASS, 30 checks
      - +2.9
      - +8.9
-     - not yet read
+     - 28.9 ps (SS), 46.7 ps (FF)
      - 0.81%
 
 The top's static IR check now counts each FIFO macro at 5 mW over its
-Liberty power.
+Liberty power (macro power 125.9 mW for the 16 FIFO macros, against 45.9 mW before; the
+top's whole run read 0.68% on the layouts of 11ba115 without it).
 
 The project's checks on the final netlists of ea045fa: flat timing passes
 (setup +3.1 ps at SS, hold +6.3 ps at FF, port registers 21.5 ps and
 17.9 ps from their mean); ``make model-flat`` fails as above; BIST (17
 runs), launch-on-capture, the four-state check, the tile's chains (64
 segments) and the whole block's chains (32 of 2,717 to 2,725 flops) pass;
-``make final-targets`` read every target but the size (298,502) and the top's IR, which waits for the top's whole run. CI (``.ci/run`` on a clean clone of ea045fa
+``make final-targets`` fails on the size alone (298,502) and reads static IR
+of 1.13% for both levels at 1.25 times the workload's power. CI (``.ci/run`` on a clean clone of ea045fa
 with an empty home folder) passed 9 of 9 steps in 1,280 s.
 
 Other changes
@@ -281,3 +283,8 @@ Not run or not kept
   of release 1.1, and its views are byte for byte the same.
 - The tile's own views carry no derate margin; the top is closed on them,
   with flat timing across both levels as the check.
+- The release bars (``make release``) and ``make signoff`` from a clean
+  checkout were not run on these layouts.
+- The top's first whole run on the layout before the last ECO fix (flow of
+  571c96b) was stopped after 24 checks had passed, once flat timing had
+  shown the two short paths; its slack check had passed at +2.9 ps.

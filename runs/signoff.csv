@@ -19,20 +19,20 @@ sds,bench_workload_end_ns,6786.5
 sds,bench_workload_loads_at_guard,3
 sds,bench_workload_start_ns,2945.5
 sds,bench_workload_window_cycles,3841
-sds,cell_area_um2,9158.08
+sds,cell_area_um2,9392.64
 sds,core_area_um2,177240
 sds,die_area_um2,180742
-sds,excepted_endpoints,2546
+sds,excepted_endpoints,2550
 sds,exceptions,78
-sds,hold_slack_ns,0.004325
+sds,hold_slack_ns,0.008892
 sds,max_delays_ns,36
 sds,multicycles,3
 sds,period_ns,1
-sds,power_mw,234.438
-sds,setup_slack_ns,0.010827
-sds,synth_cells,16830
-sds,timed_endpoints,102802
-sds,wire_length_um,1.71846e+06
+sds,power_mw,314.315
+sds,setup_slack_ns,0.002934
+sds,synth_cells,16930
+sds,timed_endpoints,103188
+sds,wire_length_um,1.73077e+06
 sds_tile,bench_bist_reset_after_start_refused,1
 sds_tile,bench_bist_start_while_busy_refused,0
 sds_tile,bench_bist_stuck_macro,9
