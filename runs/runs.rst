@@ -764,6 +764,16 @@ with the routed, extracted layout (hold at FF). Synthesis rows give no timing, b
      -
      -
      - Command starts after short MATMULs, model margins and the second top layout
+   * - bench, ERROR_CAUSE after a core reset
+     - c2711e2
+     - sign-off bench 17 of 17; fails ``test=illegal`` on RTL whose cause register has no reset; gatesim 24 of 24 on the top's netlists
+     -
+     -
+     -
+     -
+     -
+     -
+     - ERROR_CAUSE after a core reset
 
 The tile's area is its placed cell area in a core of 8,748 um2 (8,573 um2 for the tile of 294 rows). The top's is
 the placed area of its cells, macros and tiles, 70% of its core.
