@@ -1,18 +1,15 @@
 ERROR_CAUSE after a core reset
 ==============================
 
-With the reset of the error cause register removed (``sds_regs``, the
-``error_cause_q <= '0`` of its reset branch replaced by an empty
-statement), every run of the bench still passed. The ``illegal`` run
-checked only ERROR_COUNT after its core reset, and the ``ring`` run read
-ERROR_CAUSE after power-on without comparing the data. The Interface
-specification (Clocks and resets) has a core reset clear the error counter
-and cause.
+The Interface specification (Clocks and resets) has a core reset clear the
+error counter and cause. The bench's ``illegal`` run reads cause 1 just
+before its core reset and 0 after it, and the ``ring`` run compares
+ERROR_CAUSE with 0 after power-on. The faulty RTL below is a copy in which
+the ``error_cause_q <= '0`` of the reset branch in ``sds_regs`` is an empty
+statement.
 
-The ``illegal`` run now reads cause 1 just before its core reset and 0
-after it, and the ``ring`` run compares ERROR_CAUSE with 0 after power-on.
-The RTL is unchanged. Bench of commit c2711e2, runs of
-``signoff run signoff/sds.toml --only design,bench``:
+The project's RTL is unchanged. Runs of ``signoff run signoff/sds.toml
+--only design,bench``:
 
 .. list-table::
    :header-rows: 1
