@@ -1189,7 +1189,7 @@ prints BENCH PASS as its last line or BENCH FAIL, and has a watchdog.
        loader at 0 and at ``LOADER_LATENCY``
    * - ``illegal``
      - every error cause, ERROR_COUNT saturation and its clear meeting a
-       count, and both error registers cleared by a core reset
+       count
    * - ``ring``
      - every register, pass-through traffic, responses, back-pressure and
        headerless data flits
@@ -1210,6 +1210,13 @@ prints BENCH PASS as its last line or BENCH FAIL, and has a watchdog.
        random start state
    * - ``dma``
      - group conflicts, the skid buffer, a full FIFO and back-pressure
+
+A second testbench, ``core_reset_tb``, checks the registers that a core reset
+clears. In each of three rounds it writes SCRATCH, sends one illegal
+instruction of cause 1, 2 or 4, and reads back the cause, a count of 1 and
+the SCRATCH value. After a core reset of the minimum length it reads all
+three as zero. The sign-off command's coverage and mutant checks run it
+beside the main testbench, but not at a release.
 
 The weight-FIFO ordering is model-checked in Murphi before the sequencer's
 RTL: DMA writes, group conflicts, loads, swaps, claims and the shadow-weight

@@ -65,6 +65,12 @@ names = [
 ]
 reason = "instruction bits 127:46 hold no field of either opcode, and the Interface specification, Instructions, has the block ignore bits that it does not list"
 
+# registers that a core reset clears, each read with a value in it before the reset and with zero after it
+[[extra_bench]]
+top = "core_reset_tb"
+files = ["tests/core_reset/core_reset_tb.sv"]
+plusargs = ["+seed=1", "+seed=2", "+seed=3"]
+
 # resets
 [[crossing]]
 scheme = "reset"
