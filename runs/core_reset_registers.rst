@@ -1,49 +1,67 @@
-ERROR_CAUSE after a core reset
-==============================
+Registers after a core reset
+============================
 
 The Interface specification (Clocks and resets) has a core reset clear the
-error counter and cause. The bench's ``illegal`` run reads cause 1 just
-before its core reset and 0 after it, and the ``ring`` run compares
-ERROR_CAUSE with 0 after power-on. The faulty RTL below is a copy in which
-the ``error_cause_q <= '0`` of the reset branch in ``sds_regs`` is an empty
-statement.
+error counter and cause and SCRATCH. The main testbench reads ERROR_COUNT
+as zero after a core reset, but it never reads ERROR_CAUSE or SCRATCH with a
+value in them before a core reset and again after it. The main testbench is
+a locked file (``signoff lock`` compares it with its locked copy), so these
+reads are in a second testbench, ``core_reset_tb`` in
+``tests/core_reset``. The top's sign-off configuration lists it as an extra
+bench, which its coverage and mutant checks run beside the main testbench.
+The release bars do not count an extra bench, so a release mutant run that
+draws either fault below still sees it missed.
 
-The project's RTL is unchanged. Runs of ``signoff run signoff/sds.toml
---only design,bench``:
+In each of three rounds the testbench writes SCRATCH, sends one illegal
+instruction (cause 1, 2 and 4, so each bit of the cause is set once), reads
+the cause, a count of 1 and the SCRATCH value, applies a core reset of
+64 ns and reads all three as zero. Each run uses its own seed for the ring
+node address, the ring clock phase and the reset offset.
+
+The faulty copies below differ from the project's RTL in one line of
+``sds_regs``, where the reset branch's ``error_cause_q <= '0`` (line 54) or
+``scratch_q <= '0`` (line 62) is an empty statement. The project's RTL is
+unchanged. The main testbench was run with ``signoff run signoff/sds.toml
+--only design,bench`` and the second testbench with a copy of that
+configuration in the build folder whose bench is ``core_reset_tb``.
 
 .. list-table::
    :header-rows: 1
 
-   * - Bench
-     - RTL
-     - Result
-   * - 161ec48
-     - cause register without reset
-     - 17 of 17 runs pass, the fault is missed
-   * - c2711e2
-     - cause register without reset
-     - 16 of 17, ``test=illegal`` fails
-   * - c2711e2
-     - unchanged
+   * - RTL
+     - Main testbench
+     - ``core_reset_tb``
+   * - unchanged
      - 17 of 17 runs pass
+     - 3 of 3 runs pass
+   * - cause register without reset
+     - 17 of 17 runs pass, the fault is missed
+     - 0 of 3, every run fails
+   * - SCRATCH without reset
+     - 17 of 17 runs pass, the fault is missed
+     - 0 of 3, every run fails
 
 .. code-block:: text
 
-   FAIL  bench        16 of 17 items passed, 69 s
-           fail run/test=illegal,seed=15: BENCH FAIL, after: MISMATCH cycle 67468: ring cycle 16866: read of register 3 returned 00000001, expected 00000000 (Register ring)
+   FAIL  bench        0 of 3 items passed, 28 s
+           fail run/seed=1: BENCH FAIL, after: 640.420 ns: register 3 reads 00000001 after a core reset, expected 00000000
 
-In a clean clone of c2711e2, ``.ci/run`` passed 9 of 9 steps in 1,235 s,
-with the top's layout built beside it. Its mutant check of the top caught
-28 of 30 (2 proved equivalent, 1 set aside) and 20 of 20 in control logic,
-and coverage reached 99.5% of lines and 95.9% of branches.
+   FAIL  bench        0 of 3 items passed, 28 s
+           fail run/seed=1: BENCH FAIL, after: 720.420 ns: register 4 reads a5c30f96 after a core reset, expected 00000000
 
-The new bench was also run at gate level on the top's synthesized and final
-netlists, which the flow of c2711e2 built from synthesis to GDS (``signoff
-run signoff/sds.toml --only gatesim``), and all 24 runs passed from three
-random starts and from all ones:
+With the extra bench in place, ``signoff run signoff/sds.toml --only
+lock,design,bench,coverage,mutants`` on bb06ee5 passed all five checks in
+634 s. Its mutant check caught 28 of 30 (2 proved equivalent and 1 set
+aside, all redrawn) and 20 of 20 in control logic, and coverage reached
+99.5% of lines and 95.9% of branches, the same as the main testbench alone.
+Neither fault of this record was among the drawn mutants.
 
 .. code-block:: text
 
-   PASS  gatesim      24 of 24 items passed, 173 s
+   PASS  coverage     3 of 3 items passed, 152 s
+   PASS  mutants      2 of 2 items passed, 630 s
+           note: all: 93.3% by the design's own bench alone, which is what binds at a release
 
-No other sign-off check was run again. The tile's bench is unchanged.
+The second testbench was not run at gate level, because the sign-off
+command's gate-level check runs the main testbench alone. No layout was
+built again and no other sign-off check was run again.

@@ -764,16 +764,16 @@ with the routed, extracted layout (hold at FF). Synthesis rows give no timing, b
      -
      -
      - Command starts after short MATMULs, model margins and the second top layout
-   * - bench, ERROR_CAUSE after a core reset
-     - c2711e2
-     - sign-off bench 17 of 17; fails ``test=illegal`` on RTL whose cause register has no reset; gatesim 24 of 24 on the top's netlists
+   * - second testbench, registers after a core reset
+     - bb06ee5
+     - ``core_reset_tb`` 3 of 3; fails every run on RTL whose cause register or SCRATCH has no reset, which the main testbench passes 17 of 17
      -
      -
      -
      -
      -
      -
-     - ERROR_CAUSE after a core reset
+     - Registers after a core reset
 
 The tile's area is its placed cell area in a core of 8,748 um2 (8,573 um2 for the tile of 294 rows). The top's is
 the placed area of its cells, macros and tiles, 70% of its core.
