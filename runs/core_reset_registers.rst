@@ -62,6 +62,9 @@ Neither fault of this record was among the drawn mutants.
    PASS  mutants      2 of 2 items passed, 630 s
            note: all: 93.3% by the design's own bench alone, which is what binds at a release
 
+In a clean clone of bb06ee5 with an empty home folder, ``.ci/run`` passed
+9 of 9 steps in 1,415 s, with the same mutant and coverage figures.
+
 The second testbench was not run at gate level, because the sign-off
 command's gate-level check runs the main testbench alone. No layout was
 built again and no other sign-off check was run again.
