@@ -1189,10 +1189,10 @@ prints BENCH PASS as its last line or BENCH FAIL, and has a watchdog.
        loader at 0 and at ``LOADER_LATENCY``
    * - ``illegal``
      - every error cause, ERROR_COUNT saturation and its clear meeting a
-       count
+       count, and both error registers cleared by a core reset
    * - ``ring``
-     - every register, pass-through traffic, responses, back-pressure and
-       headerless data flits
+     - every register, SCRATCH cleared by a core reset, pass-through
+       traffic, responses, back-pressure and headerless data flits
    * - ``bist``
      - March C− with a stuck bit, start and mask changed in one Update-DR at
        several ``tck`` phases, refusal when busy, ready outputs while BIST
