@@ -2,15 +2,17 @@ Registers after a core reset
 ============================
 
 The Interface specification (Clocks and resets) has a core reset clear the
-error counter and cause and SCRATCH. The main testbench reads ERROR_COUNT
-as zero after a core reset, but it never reads ERROR_CAUSE or SCRATCH with a
-value in them before a core reset and again after it. The main testbench is
-a locked file (``signoff lock`` compares it with its locked copy), so these
-reads are in a second testbench, ``core_reset_tb`` in
+error counter and cause and SCRATCH. Up to commit 6d17dce the main testbench
+read ERROR_COUNT as zero after a core reset, but it never read ERROR_CAUSE or
+SCRATCH with a value in them before a core reset and again after it. The
+main testbench is a locked file (``signoff lock`` compares it with its locked
+copy), so these reads went into a second testbench, ``core_reset_tb`` in
 ``tests/core_reset``. The top's sign-off configuration lists it as an extra
 bench, which its coverage and mutant checks run beside the main testbench.
-The release bars do not count an extra bench, so a release mutant run that
-draws either fault below still sees it missed.
+The release bars do not count an extra bench, so up to 6d17dce a release
+mutant run that drew either fault below would have seen it missed. From
+ecb3350 the main testbench has the reads too (record "Main testbench after a
+core reset").
 
 In each of three rounds the testbench writes SCRATCH, sends one illegal
 instruction (cause 1, 2 and 4, so each bit of the cause is set once), reads

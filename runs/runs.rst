@@ -774,6 +774,16 @@ with the routed, extracted layout (hold at FF). Synthesis rows give no timing, b
      -
      -
      - Registers after a core reset
+   * - main testbench, registers after a core reset
+     - ecb3350
+     - main testbench 17 of 17; fails ``test=illegal`` or ``test=ring`` on RTL whose cause register or SCRATCH has no reset; gate level 24 of 24 on the release 1.2 netlists
+     -
+     -
+     -
+     -
+     -
+     -
+     - Main testbench after a core reset
 
 The tile's area is its placed cell area in a core of 8,748 um2 (8,573 um2 for the tile of 294 rows). The top's is
 the placed area of its cells, macros and tiles, 70% of its core.
